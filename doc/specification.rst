@@ -1,0 +1,401 @@
+Sequence estimator specification
+================================
+
+The sequence estimator decides the symbols of one 16APSK (4+12) carrier for a
+regenerative payload's demodulator. It takes two symbol-spaced samples per
+cycle from timing recovery, turns the transponder-filtered channel into a
+minimum-phase one with a 5-tap complex prefilter, and decides every symbol on a
+reduced-state trellis. The trellis has 4 states, one decision-feedback tap and a
+first-order phase loop in each survivor. Two decided points per cycle leave for
+the soft demapper in input order, each with its phase-corrected, ISI-cancelled
+sample.
+
+The block is built in IHP SG13G2 at 125 MHz as one flat level named ``rsse``
+with 18 two-port SRAMs. Revision A ships for GEO links. Revision B adds a
+second-order phase loop and is built in revision A's outline, pins and layers.
+
+The ports, the ring fields and what can be observed at them are given in
+:doc:`interface`. This document defines the function exactly, so that the
+reference model and the RTL agree bit for bit, and derives the sizes, the
+schedule and the margins.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   west pins -> prefilter -> distributor -+-> engine 0: input buffers -> trellis -> survivor memories -> traceback, re-tracking -+
+                                          +-> engine 1 ...                                                                      +-> merge -> notch pins
+                                          +-> engine E-1 ...                                                                    +
+   south pins <-> register ring (ring_clk) -> field copy in the core (clk)
+
+=============== ===================== ==============================================================
+Unit            Module                Work
+=============== ===================== ==============================================================
+Prefilter       ``rsse_prefilter``    5-tap complex FIR on two samples per cycle
+Distributor     ``rsse_distributor``  cuts overlapping blocks, writes the input buffers, drives ``in_ready``
+Engine          ``rsse_engine``       input buffers, trellis, survivor memories and traceback of one engine
+Trellis         ``rsse_trellis``      4 states, one feedback tap, a phase loop per survivor, four blocks interleaved
+Traceback       ``rsse_traceback``    two traceback and two re-tracking contexts
+Merge           ``rsse_merge``        quarter-turn alignment, symbol order, two symbols per cycle out
+Register ring   ``rsse_ring``         daisy-chained fields on ``ring_clk`` and the copy handshake
+=============== ===================== ==============================================================
+
+SRAMs, clock gates and synchronizers are instantiated only inside
+``rsse_sram_512x16``, ``rsse_sram_512x32``, ``rsse_clock_gate`` and
+``rsse_sync``. Every link between units is registered at both ends. The engine
+count ``ENGINES`` (E below) is a parameter of the top and is 4.
+
+Number formats
+--------------
+
+All arithmetic is on two's-complement integers. ``>>>`` is an arithmetic shift
+right, which rounds towards minus infinity. ``sat8(v)`` clamps ``v`` to
+-128..127. A phase is an unsigned 16-bit fraction of a turn, and phase sums wrap
+modulo 65536.
+
+Constellation
+~~~~~~~~~~~~~
+
+A point has a 4-bit label ``p = 4*s + x``. The subset ``s`` is the trellis state
+that the point leads to, and ``x`` selects the point within the subset (0 is the
+inner point, 1 to 3 are outer points). The outer ring has radius 96 and fixed
+coordinates. The inner coordinate magnitude follows the ring-ratio field
+``RING_RATIO`` (inner radius over outer radius, unsigned, in 1/256):
+
+.. code-block:: text
+
+   R1C = (RING_RATIO * 68 + 128) >> 8
+
+===== ================ ================ ================ ================
+s     x = 0            x = 1            x = 2            x = 3
+===== ================ ================ ================ ================
+0     (+R1C, +R1C)     (93, 25)         (-68, 68)        (-25, -93)
+1     (+R1C, -R1C)     (68, 68)         (-93, 25)        (25, -93)
+2     (-R1C, -R1C)     (25, 93)         (-93, -25)       (68, -68)
+3     (-R1C, +R1C)     (-25, 93)        (-68, -68)       (93, -25)
+===== ================ ================ ================ ================
+
+The outer points lie at 15 + 30m degrees (m = 0 to 11) and the inner points at
+45 + 90i degrees. Subset s holds the outer points with m = s, s + 4 and s + 8
+and the inner point with i = 3s mod 4, which puts 120 degrees between the outer
+points of a subset.
+
+A quarter turn clockwise (multiplying by -j) maps the labels as follows:
+
+======================= == == == == == == == == == == == == == == == ==
+p                       0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15
+ROTM(p)                 4  7  5  6  8  11 9  10 12 15 13 14 0  1  2  3
+======================= == == == == == == == == == == == == == == == ==
+
+Sine table
+~~~~~~~~~~
+
+``SINQ[m] = round(128 * sin(2*pi*m/256))`` for m = 0 to 64:
+
+.. code-block:: text
+
+    0   3   6   9  13  16  19  22  25  28  31  34  37  40  43  46
+   49  52  55  58  60  63  66  68  71  74  76  79  81  84  86  88
+   91  93  95  97  99 101 103 105 106 108 110 111 113 114 116 117
+  118 119 121 122 122 123 124 125 126 126 127 127 127 128 128 128
+  128
+
+For an 8-bit phase index k, ``SIN8(k)`` is ``SINQ[k]`` for k < 64,
+``SINQ[128-k]`` for 64 <= k < 128, ``-SINQ[k-128]`` for 128 <= k < 192 and
+``-SINQ[256-k]`` otherwise. ``COS8(k) = SIN8((k + 64) mod 256)``. Both are 9-bit
+signed values.
+
+Prefilter
+---------
+
+Symbol k of the stream is ``x[k] = (xi, xq)``, the 8-bit input of lane 0 or 1.
+Symbols before the first one after a core reset are zero. With taps
+``c[j] = (ci, cq)`` (8-bit, in 1/64), the prefilter gives
+
+.. code-block:: text
+
+   yi[k] = sat8((sum over j = 0..4 of (ci[j]*xi[k-j] - cq[j]*xq[k-j]) + 32) >>> 6)
+   yq[k] = sat8((sum over j = 0..4 of (ci[j]*xq[k-j] + cq[j]*xi[k-j]) + 32) >>> 6)
+
+Symbol k is filtered with the taps of the block whose first symbol is the last
+one at or before k, which is block ``floor((k + 32) / 128)`` (see `Blocks`_).
+
+Blocks
+------
+
+Block n holds the prefiltered symbols 128n - 32 to 128n + 159: 32 warm-up steps
+(steps 0 to 31), 128 decided steps (32 to 159) and a 32-step traceback margin
+(160 to 191). Neighbouring blocks overlap by 64 symbols, and symbol 128n is
+step 160 of block n - 1 and step 32 of block n. Block n runs on engine
+n mod E.
+
+After a core reset the first block is block 0, and its symbols -32 to -1 are
+zero samples that the distributor writes ahead of symbol 0.
+
+Each block n takes a snapshot of the core's copy of the ring fields in the
+cycle in which symbol 128n - 32 is accepted at the input (symbol 0 for block
+0). The snapshot serves the block for its whole life, with one exception: the
+feedback tap ``H1`` used at steps 128 to 191 of block n - 1, in the trellis and
+in re-tracking, is block n's. Those steps see symbols that the prefilter has
+already filtered with block n's taps, so the tap that cancels their ISI must
+change with them.
+
+Trellis
+-------
+
+A survivor ``v`` (0 to 3) holds a path metric ``M[v]``, a phase ``TH[v]`` and the
+label ``A[v]`` of its last decided point, whose subset is v. Revision B adds a
+frequency ``FR[v]``. S_k denotes the survivors before step k, so S_192 holds them
+after the last step.
+
+At the start of block n every survivor has M = 0 and TH = TH0(n), where
+``TH0(n) = INITIAL_PHASE * 256`` for the first 6E blocks after a core reset and
+otherwise the aligned final phase of block n - 6E (see `Phase alignment`_).
+
+Step k processes sample y = y[128n - 32 + k] for every survivor v:
+
+.. code-block:: text
+
+   t   = TH[v][15:8]
+   ri  = yi*COS8(t) + yq*SIN8(t)
+   rq  = yq*COS8(t) - yi*SIN8(t)
+   zi0 = (ri + 64) >>> 7
+   zq0 = (rq + 64) >>> 7
+   # ISI of the survivor's last point (none at step 0)
+   (ai, aq) = coordinates of A[v]
+   gi  = (H1I*ai - H1Q*aq + 64) >>> 7
+   gq  = (H1I*aq + H1Q*ai + 64) >>> 7
+   zi  = zi0 - gi
+   zq  = zq0 - gq
+
+For each branch from survivor v to state w, the point of subset w nearest to
+(zi, zq) is chosen (the lowest x on a tie), with
+
+.. code-block:: text
+
+   D(v, w)  = (zi - ci)^2 + (zq - cq)^2      for the chosen point (ci, cq)
+   BM(v, w) = min(D(v, w) >> 4, 4095)
+   E(v, w)  = zq*ci - zi*cq
+
+The add-compare-select takes, for each state w, the predecessor
+``u = argmin over v of M[v] + BM(v, w)`` (the lowest v on a tie). The new survivor
+w gets
+
+.. code-block:: text
+
+   M[w]  = M[u] + BM(u, w)
+   TH[w] = TH[u] + ((E(u, w) * PHASE_GAIN + 1024) >>> 11)     (mod 65536)
+   A[w]  = 4*w + x of the point chosen on the branch u -> w
+
+and the step's decision for state w is ``(u, x)``. The best survivor of a set is
+the one with the smallest metric (the lowest v on a tie).
+
+The RTL may keep metrics modulo 2^16. The metrics of one set never differ by
+more than 4095, so comparisons of such differences give the same choices as the
+unbounded integers of the model.
+
+Survivor memory word
+~~~~~~~~~~~~~~~~~~~~
+
+The trellis writes one 32-bit word for each of steps 31 to 191 into the
+block's survivor memory region, at word ``161*r + k - 31`` of region r. The
+decisions of steps 0 to 30 are not kept. In the word bits 31:24 hold yi, 23:16 yq, and bits 4w+3:4w hold state w's decision
+``{u[1:0], x[1:0]}``.
+
+Traceback and re-tracking
+-------------------------
+
+After step 191 the traceback starts at the best state of S_192 and follows the
+predecessors down to step 31. At step k in state w the decided label is
+``4*w + x`` and the next state is u. For steps 159 down to 32 the decided label
+replaces bits 3:0 of the step's word. The label of step 31 is kept in a
+register.
+
+Re-tracking then runs steps 32 to 159 forward along the decided labels L[k]. It
+starts with ``TH = TH_v`` of S_32, where v is the subset of L[31], and applies
+exactly the trellis step with A = L[k-1] and the branch to the subset of L[k]
+with the point L[k]:
+
+.. code-block:: text
+
+   (zi, zq) as in the trellis step, with A = L[k-1]
+   E   = zq*ci - zi*cq            for the point L[k]
+   TH  = TH + ((E * PHASE_GAIN + 1024) >>> 11)
+
+Its output for step k is the label L[k] and the cleaned sample (zi, zq). Because
+the decided path is a survivor path, these equal the values that the trellis
+computed on that path.
+
+Phase alignment
+---------------
+
+16APSK (4+12) is unchanged by a quarter turn, so two blocks that start apart can
+settle a quarter turn apart. The phases that decide it are
+
+.. code-block:: text
+
+   P32(n)  = TH of the best survivor of S_32 of block n
+   P160(n) = TH of the best survivor of S_160 of block n
+   PF(n)   = TH of the best survivor of S_192 of block n
+
+Block 0 after a core reset has the turn ``T(0) = 0``. For n > 0,
+
+.. code-block:: text
+
+   d    = (P160(n-1) - P32(n)) mod 65536
+   T(n) = (T(n-1) + ((d + 8192) >> 14)) mod 4
+
+Block n's aligned final phase is ``PF(n) + 16384*T(n)`` (mod 65536), which
+starts block n + 6E.
+
+Output
+------
+
+Every decided step of block n gives one output symbol. Its label is
+``ROTM`` applied T(n) times to L[k]. Its sample is (zi, zq) turned T(n) times by
+``(i, q) -> (q, -i)`` and then clamped with sat8. Output symbol j is the decided
+step of symbol j, so the output stream starts with symbol 0 and keeps the input
+order. Lane 0 carries the even symbol of each pair.
+
+The prefilter is causal, so output symbol j estimates the transmitted symbol
+whose main term reaches the prefilter output at symbol j. The user aligns the
+stream to the transmitted symbols by the channel's delay.
+
+Schedule
+--------
+
+A trellis engine holds four block slots and serves slot (t mod 4) in cycle t.
+One step of a block therefore takes four cycles, which is the loop latency of
+the plan: rotate, slice, add-compare-select and update. A survivor's new phase
+reaches its next rotation exactly four cycles later.
+
+========================== ============================================ ======
+Figure                     Derivation                                   Value
+========================== ============================================ ======
+Block period at full input 128 new symbols at 2 per cycle               64 cycles
+Block period per engine    64 E                                         256 cycles
+Forward pass               192 steps x 4 cycles                         768 cycles
+Trellis load               768 / (4 x 256)                              75 %
+Traceback per block        32 + 2 x 128 + 1 port-B cycles               289 cycles
+Re-tracking per block      128 steps x 2 cycles                         256 cycles
+Engine output              128 symbols / 192 cycles, all slots busy     2/3 per cycle
+========================== ============================================ ======
+
+A block starts its forward pass once all its 192 symbols are in the input
+buffer, a slot is free and block n - 6E has its aligned final phase. The start
+phase is 6E blocks (3072 symbols, 12 us at 250 Msym/s) old, which suits the
+small residual carrier of a GEO link after upstream correction.
+
+Memories
+--------
+
+========================= ======================================= ===== ================================================
+Memory                    Macro                                   Count Organization
+========================= ======================================= ===== ================================================
+Input buffer              RM_IHPSG13_2P_512x16_c2_bm_bist         2 E   even and odd symbols, 5 regions of 96 words
+Survivor memory           RM_IHPSG13_2P_512x32_c2_bm_bist         2 E   3 regions of 161 words, the k-th block of an engine in memory k mod 2
+Merge buffer              RM_IHPSG13_2P_512x32_c2_bm_bist         2     even and odd symbols, a ring of 8 blocks of 64 words
+========================= ======================================= ===== ================================================
+
+Port use:
+
+* Input buffer: port A is written by the distributor, port B is read by the
+  trellis. A region is written only while no block uses it, so the ports never
+  meet on one address.
+* Survivor memory: port A is written by the trellis in cycles of one parity and
+  read by re-tracking in the other. Port B is read by the traceback and written
+  back. A block's region is re-tracked only after its traceback has ended.
+* Merge buffer: port A is written by the engines, bank b by engine (t + b) mod E
+  in cycle t, so writes never collide. Port B is read for the output. A block's
+  words are written again only after the block 8 earlier has been read out.
+
+Every SRAM output is registered in its wrapper, so a read returns its word two
+cycles after the address. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST
+inputs are held off.
+
+Budgets at E = 4:
+
+=========================== ============================================= =========================================
+Resource                    Demand                                        Capacity
+=========================== ============================================= =========================================
+Input buffer region life    arrival to the last trellis read, about 870   5 regions, 480 of 512 words per bank
+                            cycles: 4 regions
+Survivor region life        first write to the end of re-tracking, about  3 regions a memory, one block per 512 cycles
+                            1350 cycles
+Survivor port B             289 cycles a block                            512 cycles a block a memory
+Re-tracking                 256 cycles a block, one every 256 cycles      two contexts on opposite parities
+Merge ring span             block n read out while block n + 4 re-tracks  8 blocks
+Merge write ports           2 symbols a cycle at full input               one write a bank a cycle
+=========================== ============================================= =========================================
+
+Register ring and field copy
+----------------------------
+
+The ring is a 16-byte chain on ``ring_clk``. The field map, the beat format and
+the handshake at the pins are given in :doc:`interface`. A load beat copies the
+chain into the ring's latest fields. The core uses only its own copy of the
+fields, which it takes through a four-phase request and acknowledge:
+
+* The ring sends its latest fields by raising a request with the fields held,
+  once the core asks for a copy after its reset, and after every load while the
+  core runs. It lowers the request when the acknowledge arrives and starts no
+  new transfer until the acknowledge has fallen.
+* The core copies the fields on a rising request and acknowledges.
+* A load that arrives during a transfer is sent by the next transfer, right
+  after this one ends.
+* Loads made while the core is in reset only update the latest fields, so the
+  core starts with the last one.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each is asserted
+asynchronously and released through its own two-stage synchronizer, which
+``test_mode`` bypasses.
+
+A core reset alone discards every block in flight, holds ``in_ready`` and
+``out_valid`` low, and leaves the ring's fields as they are. After it the core
+asks the ring for a copy, takes it, writes the 32 zero samples, and only then
+raises ``in_ready``, so leaving core reset needs ``ring_clk`` running. A core
+reset during a transfer ends that transfer, and the core takes a fresh copy
+afterwards.
+
+A ring reset alone returns the chain and the latest fields to their reset
+values, holds ``ring_in_ready`` and ``ring_out_valid`` low, and never produces a
+copy, so the core keeps its copy and keeps running. A ring reset during a
+transfer ends it. The fields that the ring held for the transfer are not reset,
+so the core's copy is either the old one or the complete new one.
+
+End of a stream
+---------------
+
+The block holds no timer. Block n is decided only once symbol 128n + 159 has
+been accepted, so the last 160 symbols of a stream stay inside until more
+symbols arrive. A user who needs every symbol of a burst appends at least 160
+symbols of padding, rounded up to the next even count, and discards their
+outputs.
+
+Revision B
+----------
+
+Revision B adds a frequency integrator to every survivor. It is exchanged with
+the phase, and added into each phase update inside the four-cycle loop, with
+the gain field ``FREQ_GAIN``:
+
+.. code-block:: text
+
+   FR[w] = FR[u] + E(u, w) * FREQ_GAIN           (in 1/2^12 of a phase unit)
+   TH[w] = TH[u] + ((E(u, w) * PHASE_GAIN + 1024) >>> 11) + (FR[w] >>> 12)
+
+Re-tracking applies the same update and starts with the saved FR of the same
+survivor. With ``FREQ_GAIN`` at zero every FR stays zero, so revision B's output
+equals revision A's bit for bit.
+
+For a low orbit the start phase of a block is too old to be used as it is. At
+10 kHz of residual carrier the carrier turns 44 degrees in the 3072 symbols
+between block n and block n + 6E, which is beyond half the outer ring's spacing.
+Revision B therefore carries the frequency across blocks: block n + 6E starts
+with FR set to the best survivor's FR of S_192 of block n, and with its start
+phase advanced by that frequency over the 3072 symbols between them. At zero
+gain both terms are zero.

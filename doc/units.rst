@@ -1,0 +1,73 @@
+Unit interfaces
+===============
+
+The units talk over registered links in the ``clk`` domain. The signals below
+are the boundary of ``rsse_engine``, which holds one engine's four SRAMs, its
+trellis and its traceback. The top instantiates E engines between the
+distributor and the merge. Every engine sees the same signals from the
+distributor and the merge, and takes only what is addressed to it.
+
+Distributor to engine
+---------------------
+
+===================== ===== ====================================================================
+Signal                Width Meaning
+===================== ===== ====================================================================
+``buf_write``         1     write ``buf_even`` and ``buf_odd`` at ``buf_addr`` of both input buffers
+``buf_addr``          9     word address, ``96*region + pair index within the block``
+``buf_even``          16    prefiltered even symbol {yi, yq}
+``buf_odd``           16    prefiltered odd symbol {yi, yq}
+``block_valid``       1     one cycle: a complete block lies in ``block_region``
+``block_region``      3     region 0 to 4
+``block_tag``         3     n mod 8, the block's place in the merge ring
+``block_first``       1     n < 6E: start at ``INITIAL_PHASE``
+``block_fields``      48    {H1_I, H1_Q} of block n, {H1_I, H1_Q} of block n + 1, RING_RATIO, PHASE_GAIN
+``block_extra``       16    FREQ_GAIN, INITIAL_PHASE
+``block_release``     1     engine to distributor, one cycle: the oldest region is free again
+===================== ===== ====================================================================
+
+The distributor gives each engine its regions in the order 0, 1, 2, 3, 4, 0,
+and so on, and writes a region only after its release. ``buf_write`` and
+``block_valid`` of engine e are separate signals, one set per engine.
+
+Engine and merge
+----------------
+
+===================== ===== ====================================================================
+Signal                Width Meaning
+===================== ===== ====================================================================
+``report_valid``      1     engine to merge: a phase report
+``report_late``       1     0 for P32(n), 1 for P160(n)
+``report_tag``        3     n mod 8
+``report_phase``      16    the phase
+``turn_valid``        1     merge to every engine: T(n) is known
+``turn_engine``       3     n mod E
+``turn_value``        2     T(n)
+``sym_valid``         2     engine to merge, one bit per bank: a cleaned symbol is waiting
+``sym_data``          2x33  {tag 3, index 6, label 4, zi 10, zq 10}
+``sym_take``          2     merge to engine: the waiting symbol of that bank is taken
+===================== ===== ====================================================================
+
+Turns arrive in block order, so engine e takes the turns with
+``turn_engine == e`` in the order of its own blocks and adds each to the saved
+final phase of that block. A decided symbol i (0 to 127) of block n goes to bank
+i mod 2 at word ``64*(n mod 8) + i/2``. The merge word is {label 4, zi 10,
+zq 10}, and the merge applies the turn when it reads the word out.
+
+``report_valid`` and ``sym_valid`` of engine e are separate signals, one set
+per engine. The merge takes bank b of engine (t + b) mod E in cycle t, only
+when its ring has room for the symbol's block.
+
+Prefilter to distributor
+------------------------
+
+===================== ===== ====================================================================
+Signal                Width Meaning
+===================== ===== ====================================================================
+``pf_valid``          1     a filtered pair
+``pf_even``           16    {yi, yq} of the even symbol
+``pf_odd``            16    {yi, yq} of the odd symbol
+``pf_block_start``    1     the even symbol is 128n - 32 for some n, or symbol 0 after a reset
+``pf_fields``         128   the snapshot of the fields taken with that symbol
+``pf_ready``          1     distributor to prefilter: the next pair can be taken
+===================== ===== ====================================================================

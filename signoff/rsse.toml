@@ -1,0 +1,33 @@
+# Sequence estimator sign-off
+include = "signoff/rsse.limits.toml"
+name = "rsse-$revision"
+design = "design.json"
+patience = 3
+
+[vars]
+revision = "a"
+
+[files]
+synth = "build/synth/rsse.v"
+def = "build/layout/final/rsse.def"
+gds = "build/layout/final/rsse.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
