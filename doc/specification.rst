@@ -150,8 +150,10 @@ frequency ``FR[v]``. S_k denotes the survivors before step k, so S_192 holds the
 after the last step.
 
 At the start of block n every survivor has M = 0 and TH = TH0(n), where
-``TH0(n) = INITIAL_PHASE * 256`` for the first 6E blocks after a core reset and
-otherwise the aligned final phase of block n - 6E (see `Phase alignment`_).
+``TH0(n) = INITIAL_PHASE * 256``, with block n's own snapshot of the field, for
+the first 6E blocks after a core reset and otherwise the aligned final phase of
+block n - 6E (see `Phase alignment`_). No ISI term is subtracted at step 0 of
+any block.
 
 Step k processes sample y = y[128n - 32 + k] for every survivor v:
 
@@ -249,6 +251,13 @@ Block 0 after a core reset has the turn ``T(0) = 0``. For n > 0,
 Block n's aligned final phase is ``PF(n) + 16384*T(n)`` (mod 65536), which
 starts block n + 6E.
 
+The alignment corrects quarter turns only. The outer ring repeats every 30
+degrees, so the decision-directed loop has false locks 30 degrees away and
+pulls in only from about 10 degrees at 20 dB (15 degrees at 30 dB). The
+``INITIAL_PHASE`` field must therefore lie within about 10 degrees of the
+carrier, or a quarter turn from it, for the first 6E blocks after a core
+reset. A start 40 degrees away locks 30 degrees off, which no turn repairs.
+
 Output
 ------
 
@@ -285,7 +294,10 @@ Engine output              128 symbols / 192 cycles, all slots busy     2/3 per 
 A block starts its forward pass once all its 192 symbols are in the input
 buffer, a slot is free and block n - 6E has its aligned final phase. The start
 phase is 6E blocks (3072 symbols, 12 us at 250 Msym/s) old, which suits the
-small residual carrier of a GEO link after upstream correction.
+small residual carrier of a GEO link after upstream correction. At 2 kHz the
+carrier turns 9 degrees in that time, which the loop recovers in the warm-up
+steps at a ``PHASE_GAIN`` near 240. At 3 kHz (12 degrees) blocks start to slip
+at 20 dB, so revision A is specified for a residual carrier of at most 2 kHz.
 
 Memories
 --------
