@@ -330,7 +330,7 @@ def run_stream_detail(pairs, loads, engines=ENGINES, progress=None, keep_blocks=
     for i0, q0, i1, q1 in pairs:
         symbols.append((to_signed8(i0), to_signed8(q0)))
         symbols.append((to_signed8(i1), to_signed8(q1)))
-    count = (len(symbols) - 160) // 128
+    count = (len(symbols) - 32) // 128
     if count < 1:
         raise ValueError("the stream is too short to decide one block")
     per_block = fields_for_blocks(loads, count + 2)
@@ -458,7 +458,7 @@ def check_case(directory, log=print):
         raise ValueError("%s: meta gives %d output pairs, expected.hex holds %d" % (name, meta[1], len(case["expected"]) // 2))
     if meta[2] != len(case["loads"]):
         raise ValueError("%s: meta gives %d loads, loads.hex holds %d" % (name, meta[2], len(case["loads"])))
-    if len(case["pairs"]) * 2 != 128 * meta[5] + 160:
+    if len(case["pairs"]) * 2 != 128 * meta[5] + 32:
         raise ValueError("%s: %d input symbols do not decide exactly %d blocks" % (name, 2 * len(case["pairs"]), meta[5]))
 
     start = time.time()

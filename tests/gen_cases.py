@@ -81,7 +81,7 @@ def build(config):
     """Make one case: input pairs, loads, truth labels and the model's outputs."""
     rng = np.random.default_rng(config["seed"])
     blocks = config["blocks"]
-    length = 128 * blocks + 160
+    length = 128 * blocks + 32
     scale = config["scale"]
     ring_ratio = config["ring_ratio"]
     points = transmit_points(ring_ratio)
