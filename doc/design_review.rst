@@ -6,8 +6,9 @@ the cases below were found. Each was fixed in the plan or in the
 specification, and the last column names the test or run that shows the fix.
 Bench runs are named by their plusargs (see the testbench's README).
 
-The second group of cases came from a later reading of the plan. Their status
-is given in the table and in the specification's sections named there.
+The second group of cases came from a later reading of the plan, and the
+third from the reference model and the trial synthesis. Their status is
+given in the tables and in the specification's sections named there.
 
 Review of the plan
 ------------------
@@ -61,4 +62,22 @@ S3   A second load while the core is in reset is either lost or    medium   Fixe
 S4   The ring input cannot refuse a beat during its reset, so the  high     Fixed at the ports: ``ring_in_ready`` and ``ring_out_ready``    ``test=ring_reset``: a beat offered in the
      first bytes after a ring reset are lost and every field                are added, and ``ring_in_ready`` stays low until the ring's      first ``ring_clk`` cycle after the reset
      moves.                                                                 reset has passed its synchronizer                                waits for ``ring_in_ready``
+==== ============================================================ ======== ================================================================ ============================================
+
+Found in implementation
+-----------------------
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+I1   The start-up case of R3 (carrier 40 degrees from              high     Still open. The specification (Phase alignment) states the      ``tests/check_model.py`` on the
+     ``INITIAL_PHASE``, 3 kHz residual) cannot lock: the 12-point           pull-in range of about 10 degrees and the 2 kHz residual limit;  acquisition case, a listed miss; R3 itself
+     outer ring gives the decision-directed loop false locks 30             the quarter-turn alignment is tested with a start inside that    is shown by ``test=startup``
+     degrees away, so blocks settle 30 degrees off and 4035 of              range and a quarter-turn reload at block 10
+     4608 labels are wrong in the model. No quarter turn repairs
+     a 30 degree error.
+I2   Revision A at four engines synthesizes to 238,291 logic      high     Open. By the plan (R9) the engine becomes a hardened partition  Trial synthesis record in runs/
+     cells, beyond the 130,000-cell threshold, and its 3.08 mm2             and the plan is reviewed again. Sized for revision B at 62%,
+     of cells need about 7.6 mm2 of outline at 62%, over the                the outline would also break the 7 mm2 limit, so the trellis
+     7 mm2 limit.                                                           (69% of the logic) must shrink as well
 ==== ============================================================ ======== ================================================================ ============================================

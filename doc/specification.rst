@@ -359,6 +359,17 @@ fields, which it takes through a four-phase request and acknowledge:
 * Loads made while the core is in reset only update the latest fields, so the
   core starts with the last one.
 
+The core's acknowledge is a register that follows the synchronized request,
+and it is forced high while the core is in reset. That ends a transfer in
+progress and keeps the ring from starting one. The core's request
+synchronizer resets high, so a request that is already high when the core
+leaves reset is acknowledged but not copied. The ring's acknowledge
+synchronizer also resets high, so after a ring reset the ring starts nothing
+until it sees the core's real level. The ring starts a transfer when request
+and acknowledge are both low and a load is pending or the core asks for a
+copy. The held fields have no reset, and the chain resets to the fields'
+reset values.
+
 Resets
 ------
 

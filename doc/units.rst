@@ -27,8 +27,12 @@ Signal                Width Meaning
 ===================== ===== ====================================================================
 
 The distributor gives each engine its regions in the order 0, 1, 2, 3, 4, 0,
-and so on, and writes a region only after its release. ``buf_write`` and
-``block_valid`` of engine e are separate signals, one set per engine.
+and so on, and writes a region only after its release. ``buf_write``,
+``buf_addr`` and ``block_valid`` are separate signals for each engine, because
+a pair in the overlap of two blocks goes to two engines at different
+addresses in the same cycle. ``block_valid`` follows the block's last buffer
+write by one cycle. The 32 zero samples after a core reset go to engine 0,
+region 0, words 0 to 15.
 
 Engine and merge
 ----------------
@@ -56,7 +60,13 @@ zq 10}, and the merge applies the turn when it reads the word out.
 
 ``report_valid`` and ``sym_valid`` of engine e are separate signals, one set
 per engine. The merge takes bank b of engine (t + b) mod E in cycle t, only
-when its ring has room for the symbol's block.
+when its ring has room for the symbol's block. ``sym_take`` is a registered
+pulse and the engine pops one cycle after it, which closes a four-cycle loop,
+so ``ENGINES`` must be at least 4.
+
+The merge pairs P160(n - 1) with P32(n) in arrival order, in queues of depth
+8 for each engine. Block n starts only after T(n - 6E) is known, so at most 6
+P32 and 7 P160 reports can wait. ``report_tag`` is only checked.
 
 Prefilter to distributor
 ------------------------
@@ -69,5 +79,9 @@ Signal                Width Meaning
 ``pf_odd``            16    {yi, yq} of the odd symbol
 ``pf_block_start``    1     the even symbol is 128n - 32 for some n, or symbol 0 after a reset
 ``pf_fields``         128   the snapshot of the fields taken with that symbol
-``pf_ready``          1     distributor to prefilter: the next pair can be taken
+``pf_ready``          1     distributor to prefilter: the next block may start
 ===================== ===== ====================================================================
+
+The prefilter decides ``in_ready`` at the port one pair ahead and checks
+``pf_ready`` only at a block's first pair. Within a block nothing stalls, so no
+skid buffer is needed between the two units.
