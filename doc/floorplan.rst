@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is an L. Its die is the L's bounding rectangle, 3258.72 x 1965.60 um,
-and the downstream demapper stands in a notch of 696.00 x 986.58 um at the
+The block is an L. Its die is the L's bounding rectangle, 3258.72 x 2411.64 um,
+and the downstream demapper stands in a notch of 696.00 x 1239.84 um at the
 north-east corner. The four engines' SRAMs form four east-west strips, two
 engines share each logic band between two strips, and the two merge buffers
 continue the lower strips east of a channel. A column on the west side holds
@@ -11,21 +11,22 @@ the prefilter, the distributor, the register ring and the reset logic.
 .. code-block:: text
 
     y (um)
-   1965.60 +----+--------------------------------------------+--------------------+
+   2411.64 +----+--------------------------------------------+--------------------+
            |    | E3  IBe IBo SV0 SV1            pins south  |c                   |
-           |    | upper band, E2 and E3, 569.72              |h   notch           |
-           | W  | E2  IBe IBo SV0 SV1            pins north  |a   696.00 x 986.58 |
-    979.02 | e  |                                            |n +-----------------+  output pins on
+           |    | upper band, E2 and E3, 822.98              |h   notch           |
+           | W  | E2  IBe IBo SV0 SV1            pins north  |a   696.00 x 1239.84|
+   1171.80 | e  |                                            |n +-----------------+  output pins on
            | s  | E1  IBe IBo SV0 SV1            pins south  |n | MB1  pins south |  both inner edges
-           | t  | lower band, E0, E1 and merge, 490.87      | e |  merge logic     |
-           |    |                                            | l |                 |
-           |    | E0  IBe IBo SV0 SV1            pins north  |   | MB0  pins north |
-      0.00 +----+--------------------------------------------+---+-----------------+
+           | t  | lower band, E0, E1 and merge, 683.65       |e |  merge logic    |
+           |    |                                            |l |                 |
+           |    | E0  IBe IBo SV0 SV1            pins north  |  | MB0  pins north |
+      0.00 +----+--------------------------------------------+--+-----------------+
            0  240.48                                   2431.73  2562.72          3258.72  x (um)
 
-All figures below rest on the planned size of revision A (about 1.97 mm2 of
-cells in the scan netlist). The outline is recomputed from the measured size
-at RTL freeze and then frozen, as described under Sizing.
+The outline is the largest that the requirements allow, an L of 7.00 mm2,
+because the trial synthesis needs more than that at the target utilization
+(see Sizing). It is recomputed from the measured size at RTL
+freeze and then frozen.
 
 Outline
 -------
@@ -37,25 +38,25 @@ sizes and from the settings named ``FLOORPLAN_*``.
 ======================================== ===================== ============
 Item                                     Size (um)             Area (mm2)
 ======================================== ===================== ============
-Die, the L's bounding rectangle          3258.72 x 1965.60     6.4053
-Notch, north-east corner                 696.00 x 986.58       0.6867
-L                                                              5.7187
-Core, 10.08 um in from the sides,        3238.56 x 1950.48     6.3167
+Die, the L's bounding rectangle          3258.72 x 2411.64     7.8589
+Notch, north-east corner                 696.00 x 1239.84      0.8629
+L                                                              6.9959
+Core, 10.08 um in from the sides,        3238.56 x 2396.52     7.7613
 7.56 um from the top and bottom
-Core within the notch                    685.92 x 979.02       0.6715
-L's core                                                       5.6452
+Core within the notch                    685.92 x 1232.28      0.8453
+L's core                                                       6.9160
 SRAMs, 8 of 402.61 x 219.77 and                                2.2144
 10 of 685.49 x 219.77
-L's core less the SRAMs                                        3.4309
+L's core less the SRAMs                                        4.7017
 ======================================== ===================== ============
 
-The L stays under the 7 mm2 that the requirements allow. Because the tools
-take a rectangular die, the notch is kept free by a hard placement blockage,
-by rows that end at its west edge, and by routing obstructions on every layer
-from Metal1 to TopMetal2. The obstructions stand 0.24 um inside the notch, so
-that the output pins on its edges keep the router's spacing to them, and no
-wire fits into that sliver. The abstract gives the L as its OVERLAP outline
-and cuts its obstructions back to the L (see Views).
+Because the tools take a rectangular die, the notch is kept free by a hard
+placement blockage, by rows that end at its west edge, and by routing
+obstructions on every layer from Metal1 to TopMetal2. The obstructions stand
+0.24 um inside the notch, so that the output pins on its edges keep the
+router's spacing to them, and no wire fits into that sliver. The abstract
+gives the L as its OVERLAP outline and cuts its obstructions back to the L
+(see Views).
 
 Strips and bands
 ----------------
@@ -71,22 +72,22 @@ Metal5 straps cross its Metal4 supply stripes.
 Strip  y (um)      Facing   Orientation  Placed
 ====== =========== ======== ============ =====================================
 E0     7.56        north    MX           on the core's south edge
-E1     718.20      south    R0           one lower band above E0
-E2     948.78      north    MX           back to back on E1, 10.81 um above it
-E3     1738.27     south    R0           under the core's north edge
+E1     910.98      south    R0           one lower band above E0
+E2     1141.56     north    MX           back to back on E1, 10.81 um above it
+E3     2184.31     south    R0           under the core's north edge
 MB0    7.56        north    MX           east of the channel, on E0's row
-MB1    718.20      south    R0           east of the channel, on E1's row
+MB1    910.98      south    R0           east of the channel, on E1's row
 ====== =========== ======== ============ =====================================
 
 ========================== =========== ============================================
 Space                      Size (um)   Rule
 ========================== =========== ============================================
 West column                230.40      prefilter, distributor, ring, resets
-Lower band                 490.87      ``FLOORPLAN_LOWER_BAND``, row grid
-Upper band                 569.72      whatever the core leaves
+Lower band                 683.65      ``FLOORPLAN_LOWER_BAND``, row grid
+Upper band                 822.98      whatever the core leaves
 Channel                    130.99      at least ``FLOORPLAN_CHANNEL`` (130), plan 60
 Output pin strip above MB1 41.05       at least 40
-Keep-out before a pin edge 490.87 min  at least 40 to any macro or the core's edge
+Keep-out before a pin edge 683.65 min  at least 40 to any macro or the core's edge
 ========================== =========== ============================================
 
 The upper band is taller than the lower one, because the lower engines can
@@ -100,7 +101,7 @@ two plus two SRAMs and two merge buffers.
 No signal crosses a strip from north to south, since Metal1 to Metal4 are
 blocked over the SRAMs and Metal5 runs east-west. The upper engines therefore
 reach the merge through the channel, and the outputs reach the notch through
-the channel and the strip above MB1. The channel is twice the plan's 60 um,
+the channel and the strip above MB1. The channel is over twice the plan's 60 um,
 because at 100 um the global router still overflowed by 1314 tracks there
 (Run records, channel and notch pins).
 
@@ -143,14 +144,8 @@ Utilization is the standard-cell area after global placement of the scan
 netlist, before the clock tree and any repair, without fill or decap, over
 the L's core less the SRAMs. Global placement leaves the netlist alone
 (``GPL_KEEP_OVERFLOW = 0``), so that this area is the scan netlist's own.
-Revision B is taken as revision A times 1.08 until it exists.
-
-============ ==================== ================ =============
-Revision     Cell area (mm2)      Utilization      Target
-============ ==================== ================ =============
-A            1.967                57.3%            57.4%
-B (A x 1.08) 2.124                61.9%            62.0%
-============ ==================== ================ =============
+Revision B is taken as revision A times 1.08 until it exists, so revision A
+aims at 62% / 1.08 = 57.4%.
 
 The strips fix the width. Each term adds its own share:
 
@@ -167,21 +162,32 @@ Die                                                 3258.72
 =================================================== ============
 
 The bands' height takes the correction. With the free area F needed for the
-target utilization, a band that grows by dh adds 3238.56 dh (lower band, full
-core width) or 2552.64 dh (upper band, west of the notch) to the L's core. To
+target, a band that grows by dh adds 3238.56 dh (lower band, full core
+width) or 2552.64 dh (upper band, west of the notch) to the L's core. To
 resize, you measure the cell area A with ``make check-floorplan``, take
 F = A / 0.574 for revision A, and share the difference between the two bands
 in the ratio of their present heights, in whole rows of 3.78 um. Then you set
 ``FLOORPLAN_LOWER_BAND`` and the die's and core's height, and run again until
 the check passes.
 
-The first trial synthesis of revision A gave 243,450 cells and 3.44 mm2 after
-global placement, 1.75 times the plan. At 57.4% that size would need an L of
-about 8.4 mm2, over the 7 mm2 that the requirements allow. In an L of
-7.00 mm2 (3258.72 x 2411.64 um) it stands at 73.1%, and it still placed,
-closed setup after placement and routed without a violation (Run records,
-trial synthesis). The outline above is therefore not final, and the choice
-between a smaller design and a higher utilization is open.
+================================= ========== ================== ============ ===========
+Netlist                           Cell area  Outline (um)       L (mm2)      Utilization
+================================= ========== ================== ============ ===========
+Planned size of revision A        1.967      3258.72 x 1965.60  5.72         57.3%
+The same, revision B (x 1.08)     2.124      3258.72 x 1965.60  5.72         61.9%
+Trial synthesis, revision A       3.387      3258.72 x 2411.64  7.00         72.0%
+The same at 57.4%                 3.387      about 3259 x 2840  about 8.2    57.4%
+================================= ========== ================== ============ ===========
+
+Cell areas are in mm2. The latest trial synthesis has 247,673 cells and, after
+scan replacement, 1.72 times the planned area. At 57.4% it would need an L of
+about 8.2 mm2, over the 7 mm2 that the requirements allow, so the committed
+outline stops at 7.00 mm2 and the floorplan check fails on utilization alone.
+In that outline the trial syntheses placed at 72 to 73%, closed setup after
+placement and after the tree, and routed without a violation (Run records,
+runs 9, 10 and T1). Revision B would stand at about 78% in it. Either the
+design shrinks towards the plan's size or the utilization target moves, and
+that choice is open.
 
 Power grid
 ----------
@@ -233,8 +239,8 @@ cuts it into eight chains that differ by one flop at most. Within a chain the
 ``ring_clk`` flops come first, and a lockup latch (``sg13g2_dllrq_1``, open
 while ``ring_clk`` is low) stands where the chain passes to ``clk``. No chain
 ends on a synchronizer's first stage. A tied scan output takes the chain's
-last flop behind an output buffer. ``reports/.../scan_chains.txt`` in the
-build lists every chain in order.
+last flop behind an output buffer. The stitching lists every chain in order
+in ``build/layout/reports/ihp-sg13g2/rsse/base/scan_chains.txt``.
 
 Running the layout
 ------------------
@@ -296,6 +302,7 @@ Views
 
 ``make views`` writes one timing model per corner, each in a session of its
 own and from constraints without the input drivers, and the abstract. The
-abstract's OVERLAP is two boxes, (0, 0) to (3258.72, 979.02) and (0, 979.02)
-to (2562.72, 1965.60), and its obstructions are cut back to the same boxes.
+abstract's OVERLAP is two boxes, (0, 0) to (3258.72, 1171.80) and
+(0, 1171.80) to (2562.72, 2411.64), and its obstructions are cut back to the
+same boxes.
 TopMetal2 carries neither grid nor fill, so it stays free for the chip.

@@ -1,0 +1,184 @@
+# rsse build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include $(sort $(wildcard tools/*.mk))
+
+# Inputs of the layout
+NETLIST ?= build/synth/rsse.v
+SDC ?= constraints/func.sdc
+REVISION ?= A
+
+# Layout folders
+# A variant (revision B, a trial outline) builds beside the base layout.
+LAYOUT_VARIANT ?= base
+LAYOUT_DIR := build/layout
+RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/rsse/$(LAYOUT_VARIANT)
+REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/rsse/$(LAYOUT_VARIANT)
+STAMPS := $(LAYOUT_DIR)/stamps/$(LAYOUT_VARIANT)
+OUTPUTS := $(LAYOUT_DIR)/$(if $(filter base,$(LAYOUT_VARIANT)),,$(LAYOUT_VARIANT)/)
+
+FLOW_SDC := $(LAYOUT_DIR)/flow.sdc
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  SDC_FILE=$(CURDIR)/$(FLOW_SDC) FILL_CONFIG=$(CURDIR)/$(LAYOUT_DIR)/fill.json $(LAYOUT_TOOL_VARS)
+
+SRAM_LEFS := $(foreach macro,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+STAGE_SECTIONS := Floorplan|Placement|Clock tree|Routing|Finishing
+
+.PHONY: all floorplan place cts route final gds views picture check-floorplan clean-layout FORCE
+
+all: gds views
+
+# Stage digests
+# A digest covers the previous stage's digest, the stage's own scripts and its
+# section of flow/config.mk. It is rewritten only when that content changes,
+# so a stage reruns only then.
+define digest
+	@mkdir -p $(@D)
+	@{ cat $(1) /dev/null; sha256sum $(2) /dev/null; \
+	  awk -v section='$(3)' '/^# ($(STAGE_SECTIONS))$$/ {inside = ($$0 == "# " section)} \
+	    section == "" && /^# ($(STAGE_SECTIONS))$$/ {exit} section == "" || inside' flow/config.mk; \
+	  } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+$(STAMPS)/import.sum: $(NETLIST) $(FLOW_SDC) FORCE
+	$(call digest,,$(NETLIST) $(FLOW_SDC) tools/layout.mk,)
+
+# Constraints of the flow
+# The flow leaves scan_en free, so that the chains' shift paths get their
+# hold repair. Sign-off's two modes hold it by case analysis.
+$(FLOW_SDC): $(SDC)
+	mkdir -p $(@D)
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]' $< || \
+	  { echo "layout: $< no longer sets scan_en by case analysis"; exit 1; }
+	grep -v '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/import.sum FORCE
+	$(call digest,$<,flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
+	  flow/scan_swap.tcl flow/pdn.tcl,Floorplan)
+
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call digest,$<,flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_place.tcl,Placement)
+
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call digest,$<,flow/post_cts.tcl,Clock tree)
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call digest,$<,,Routing)
+
+$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+	$(call digest,$<,flow/final_timing.tcl,Finishing)
+
+# Netlist and constraints
+$(RESULTS)/1_synth.odb: $(STAMPS)/import.sum
+	@test -s $(NETLIST) || { echo "layout: no netlist $(NETLIST); run make synth"; exit 1; }
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+# Floorplan, scan swap and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_synth.odb
+	$(FLOW) do-floorplan
+
+# Placement with scan stitching
+place: $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum $(RESULTS)/2_floorplan.odb
+	$(FLOW) do-place
+
+$(OUTPUTS)global_placed.def: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	DATABASE=$(RESULTS)/3_3_place_gp.odb DEF=$@ $(LAYOUT_SHELL) flow/export_def.tcl
+
+$(OUTPUTS)placed.def: $(RESULTS)/3_place.odb
+	DATABASE=$< DEF=$@ $(LAYOUT_SHELL) flow/export_def.tcl
+
+# Clock tree and its repair
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
+	$(FLOW) do-cts
+
+# Global and detailed routing with fill cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
+	$(FLOW) do-route do-5_route.sdc
+
+# Metal fill, final report and stream-out
+# The final database, DEF and GDS are copied to one folder for the sign-off.
+# TopMetal2 belongs to the chip, so the metal fill leaves it alone.
+FINAL := $(OUTPUTS)final
+final: $(FINAL)/rsse.def
+$(RESULTS)/6_final.def: $(STAMPS)/final.sum $(RESULTS)/5_route.odb $(LAYOUT_DIR)/fill.json
+	$(FLOW) do-finish
+
+$(LAYOUT_DIR)/fill.json: $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(FINAL)/rsse.def: $(RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+	cp $(RESULTS)/6_final.v $(FINAL)/rsse.v
+
+gds: $(FINAL)/rsse.def $(FINAL)/rsse.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+$(FINAL)/rsse.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Hand-off views
+# A timing model for each corner, the abstract with the L outline, and the
+# final netlist, parasitics and constraints.
+VIEWS := $(OUTPUTS)views
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+  fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+views: $(VIEWS)/rsse.lef
+$(VIEWS)/rsse.lef: $(RESULTS)/6_final.def flow/views.tcl
+	mkdir -p $(VIEWS)
+	for view in $(VIEW_CORNERS); do \
+	  IFS=: read corner cells srams <<< "$$view"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) BLOCK_SDC=$(SDC) \
+	  VIEW_LIB_FILES="$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib \
+	    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$$srams.lib \
+	    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$$srams.lib" \
+	  DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    $(LAYOUT_SHELL) flow/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/rsse.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rsse.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/rsse.sdc
+
+# Floorplan and scan check
+check-floorplan: $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def
+	PLACED_DEF=$(OUTPUTS)placed.def GLOBAL_PLACEMENT_DEF=$(OUTPUTS)global_placed.def \
+	  FLOW_CONFIG=flow/config.mk REVISION=$(REVISION) LEF_FILES="$(PLATFORM_LEFS)" \
+	  $(foreach name,CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(if $($(name)),$(name)="$($(name))")) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Layout picture
+PICTURE_DEF ?= $(OUTPUTS)placed.def
+picture: $(OUTPUTS)rsse.png
+$(OUTPUTS)rsse.png: $(PICTURE_DEF) scripts/picture.tcl
+	DEF=$< IMAGE=$@ LEF_FILES="$(PLATFORM_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
+
+clean-layout:
+	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(LAYOUT_DIR)/logs/ihp-sg13g2/rsse/$(LAYOUT_VARIANT) \
+	  $(LAYOUT_DIR)/objects/ihp-sg13g2/rsse/$(LAYOUT_VARIANT) \
+	  $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def $(OUTPUTS)rsse.png $(FINAL) $(VIEWS)

@@ -1,0 +1,47 @@
+Layout runs
+===========
+
+Each row is one layout run. Runs 1 to 8 used a placeholder netlist of the
+planned size: the top's ports, the 18 SRAMs under the RTL's instance paths,
+and pipelined logic in the plan's units, 120,863 cells and 1.97 mm2 after scan
+replacement. Runs T1, T2 and 9 used the first trial synthesis of the RTL,
+243,450 cells, and run 10 the second, 247,673 cells. The
+records beside this table give the cause and fix of each run that decided
+something.
+
+Slack is at the slow corner (setup) and the fast corner (hold), in ns, from
+the flow's own timing: after placement on ideal clocks, after the tree with
+placement parasitics, and after routing with extracted parasitics. Overflow is
+the global router's total. DRC is the detailed router's count at the end.
+Area is the utilization as the floorplan check measures it.
+
+===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
+Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow  DRC   Area      Record
+===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
+1     3228.48 x 1946.70          placement    -0.277   -1.404                          59.4%     `01_macro_halo.rst`_
+2     3228.48 x 1946.70          placement    -1.464   -23.582                         59.4%     `02_placement_repair.rst`_
+3     3228.48 x 1946.70          placement    +0.031   0.000                           59.4%     `02_placement_repair.rst`_
+4     3228.48 x 1988.28          routing      +0.134   0.000    +0.100 1314      42    57.4%     `03_channel_and_notch_pins.rst`_
+5     3258.72 x 1965.60          routing      +0.046   0.000    +0.100 168       0     57.3%     `03_channel_and_notch_pins.rst`_
+6     3258.72 x 1965.60          routing      +0.502   0.000    +0.100 42        0     57.3%     `04_sram_read_registers.rst`_
+7     3258.72 x 1965.60          GDS, views   +0.428   0.000    +0.054 31        0     57.3%     `05_clock_skew.rst`_
+8     3258.72 x 1965.60          GDS, views   +0.458   0.000    +0.021 100       0     57.3%     `08_shift_hold.rst`_
+9     3258.72 x 2411.64          GDS, views   -0.527   -15.344  -0.015 234       0     72.6%     `09_committed_outline.rst`_
+10    3258.72 x 2411.64          GDS, views   -0.237   -43.973  +0.051 1795      0     72.0%     `09_committed_outline.rst`_
+T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
+T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
+===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
+
+In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 10 the
+routed one. Hold is after the tree, and in runs 7 to 10 after routing. The
+floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
+
+.. _01_macro_halo.rst: 01_macro_halo.rst
+.. _02_placement_repair.rst: 02_placement_repair.rst
+.. _03_channel_and_notch_pins.rst: 03_channel_and_notch_pins.rst
+.. _04_sram_read_registers.rst: 04_sram_read_registers.rst
+.. _05_clock_skew.rst: 05_clock_skew.rst
+.. _06_trial_synthesis.rst: 06_trial_synthesis.rst
+.. _07_check_on_bad_input.rst: 07_check_on_bad_input.rst
+.. _08_shift_hold.rst: 08_shift_hold.rst
+.. _09_committed_outline.rst: 09_committed_outline.rst
