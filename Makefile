@@ -182,3 +182,14 @@ clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(LAYOUT_DIR)/logs/ihp-sg13g2/rsse/$(LAYOUT_VARIANT) \
 	  $(LAYOUT_DIR)/objects/ihp-sg13g2/rsse/$(LAYOUT_VARIANT) \
 	  $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def $(OUTPUTS)rsse.png $(FINAL) $(VIEWS)
+
+# Continuous integration
+# The steps and their pass rules are in scripts/ci.sh; a step that fails is
+# allowed only where signoff/pending lists it.
+.PHONY: ci placed-def-path
+
+ci:
+	scripts/ci.sh
+
+placed-def-path:
+	@echo $(OUTPUTS)placed.def

@@ -59,10 +59,15 @@ set_output_delay {*}$ring -min 0.0 $ring_out
 
 # Scan ports
 # scan_en is 0, so scan_in reaches no register. scan_out is stitched to the
-# last register of its chain and gets the whole clk cycle, since nothing
-# outside samples it in this mode.
+# last register of its chain, and nothing outside samples it in this mode.
+# The specification gives these pins no budget in func, so both are bounded
+# to one clk period by set_max_delay alone and their hold checks are dropped.
 set_input_delay {*}$core 0.0 [get_ports scan_in]
 set_output_delay {*}$core 0.0 [get_ports scan_out]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in]
+set_false_path -hold -from [get_ports scan_in]
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out]
+set_false_path -hold -to [get_ports scan_out]
 
 # Core reset
 # rst_n is asynchronous and reaches only the clears of its synchronizer here.

@@ -242,7 +242,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
       }
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_high_$chain"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
