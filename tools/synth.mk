@@ -41,3 +41,23 @@ equiv-synth: $(SYNTH_DIR)/rsse.v
 	sed "s|@LIBERTY@|$(subst $(synth_space),$(synth_comma) ,$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \
 	  tools/eqcheck/rsse.yaml > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQUIV_TOOL) --config job.yaml
+
+# Equivalence of the routed netlist with the RTL
+# The chains exist only in the layout, so scan_out leaves both designs and
+# scan_en is held at 0. The router's repair rebuilt logic cones, so the
+# synthesis stages are no help here.
+LAYOUT_NETLIST ?= build/layout/final/rsse.v
+EQ_LAYOUT_DIR := build/eq-layout
+
+.PHONY: equiv-layout
+
+equiv-layout: $(LAYOUT_NETLIST)
+	rm -rf $(EQ_LAYOUT_DIR)/in $(EQ_LAYOUT_DIR)/job.yaml $(EQ_LAYOUT_DIR)/report.json $(EQ_LAYOUT_DIR)/eqcheck.log
+	mkdir -p $(EQ_LAYOUT_DIR)/in
+	$(SYNTH_TOOL) ref --top rsse -G ENGINES=$(ENGINES) --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
+	  --remove-port scan_out --findings $(EQ_LAYOUT_DIR)/in/ref.findings -o $(EQ_LAYOUT_DIR)/in/ref.v $(SYNTH_SOURCES)
+	$(SYNTH_TOOL) -e "read_liberty $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" "read_verilog $(LAYOUT_NETLIST)" \
+	  "link_design rsse" "remove_ports scan_out" "write_verilog -flat $(EQ_LAYOUT_DIR)/in/rsse.v"
+	sed "s|@LIBERTY@|$(subst $(synth_space),$(synth_comma) ,$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \
+	  tools/eqcheck/rsse_layout.yaml > $(EQ_LAYOUT_DIR)/job.yaml
+	cd "$$(realpath $(EQ_LAYOUT_DIR))" && $(EQUIV_TOOL) --config job.yaml

@@ -48,6 +48,13 @@ link_design
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Reserve the phase-update margin
+# Synthesis otherwise spends every spare picosecond on area. The stages that
+# close the trellis and re-tracking phase updates keep 1.2 ns here, so that
+# the placed design keeps the 1.0 ns that revision B's frequency term needs.
+# This bound exists in synthesis only and is tighter than the clock.
+set_max_delay 6.8 -to [get_cells -hierarchical {r_phase* rr_phase*}]
+
 # Keep every instantiated clock gate, also one whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "synth: [llength $clock_gates] instantiated clock gates"
