@@ -73,7 +73,8 @@
       "+test=ring_reset",
       "+test=ring_load",
       "+test=startup",
-      "+test=copy_races"
+      "+test=copy_races",
+      "+test=loop_gain"
     ]
   },
   "spec": "doc/specification.rst",

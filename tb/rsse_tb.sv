@@ -14,6 +14,7 @@ module rsse_tb;
   real clk_period = 8.0;
   real ring_period = 50.0;
   real ring_phase = 3.1;
+  bit ring_locked = 1'b0;
   string test = "";
   int seed = 1;
 
@@ -109,6 +110,7 @@ module rsse_tb;
   int last_activity = 0;
   int cycle_limit = 0;
   int core_release_cycle = -100;
+  int release_wait = 0;
   int ring_release_cycle = -100;
   int unsigned in_draws = 32'h1;
   int unsigned out_draws = 32'h2;
@@ -278,7 +280,7 @@ module rsse_tb;
       fail($sformatf("watchdog: no transfer for %0d cycles, %0d of %0d pairs in, %0d of %0d pairs out, in_ready %b, out_valid %b",
                      IDLE_LIMIT, in_next, case_pairs, out_count, decided_outputs, in_ready, out_valid));
     if (checking && rst_n) begin
-      if (cycle <= core_release_cycle + 2 && in_ready === 1'b1)
+      if (!test_mode && cycle <= core_release_cycle + 2 && in_ready === 1'b1)
         fail("in_ready is high within two cycles of the core reset's release");
       if (in_valid && !in_ready && stream_first_cycle >= 0 && in_next < in_limit)
         ready_low_cycles++;
@@ -598,7 +600,11 @@ module rsse_tb;
     wait_start = cycle;
     while (in_ready !== 1'b1)
       @(posedge clk);
-    note($sformatf("core reset released, in_ready rose after %0d cycles", cycle - wait_start));
+    release_wait = cycle - wait_start;
+    if (test_mode)
+      note($sformatf("core reset released in test mode, in_ready rose after %0d cycles", release_wait));
+    else
+      note($sformatf("core reset released, in_ready rose after %0d cycles", release_wait));
   endtask
 
   task automatic bring_up(logic [127:0] fields);
@@ -733,6 +739,42 @@ module rsse_tb;
     note("stream restarted from symbol 0 with the fields kept");
     stream_loads();
     finish_stream();
+    compare_release();
+  endtask
+
+  // Release the core once through its reset synchronizer and once with
+  // test_mode bypassing it. ring_clk is locked to clk meanwhile, so that the
+  // copy takes the same time in both, and the synchronizer alone must then
+  // account for exactly two cycles.
+  task automatic compare_release();
+    int waits [2];
+    ring_locked = 1'b1;
+    wait_ring_cycles(8);
+    note("ring_clk locked to clk");
+    for (int mode = 0; mode < 2; mode++) begin
+      core_reset_assert();
+      wait_cycles(4);
+      test_mode = 1'(mode);
+      wait_cycles(8);
+      core_reset_release();
+      waits[mode] = release_wait;
+      wait_outputs(32);
+      check_prefix();
+    end
+    if (waits[0] != waits[1] + 2)
+      fail($sformatf("in_ready rose %0d cycles after the release through the synchronizer and %0d in test mode, not 2 cycles earlier",
+                     waits[0], waits[1]));
+    note($sformatf("the reset synchronizer holds the core for %0d cycles", waits[0] - waits[1]));
+
+    // Return to functional mode and the free ring_clk for a full stream
+    core_reset_assert();
+    wait_cycles(4);
+    test_mode = 1'b0;
+    ring_locked = 1'b0;
+    wait_ring_cycles(4);
+    core_reset_release();
+    stream_loads();
+    finish_stream();
   endtask
 
   task automatic run_ring_reset();
@@ -767,6 +809,15 @@ module rsse_tb;
   task automatic run_ring_load();
     load_case("load");
     cycle_limit = case_pairs * 8 + 40000;
+    bring_up(load_fields(0));
+    stream_loads();
+    finish_stream();
+  endtask
+
+  task automatic run_loop_gain();
+    load_case("loop_gain");
+    cycle_limit = case_pairs * 4 + 40000;
+    note($sformatf("PHASE_GAIN %0d", load_fields(0)[111:104]));
     bring_up(load_fields(0));
     stream_loads();
     finish_stream();
@@ -892,7 +943,19 @@ module rsse_tb;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(ring_phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          if (ring_locked) begin
+            // One ring_clk cycle per clk cycle, rising 3/8 of a period after clk
+            @(posedge clk);
+            #(clk_period * 0.375);
+            ring_clk = 1'b1;
+            #(clk_period / 2.0);
+            ring_clk = 1'b0;
+          end else begin
+            #(ring_period / 2.0);
+            ring_clk = ~ring_clk;
+          end
+        end
       end
     join_none
     note($sformatf("test %s, seed %0d, clk %.3f ns, ring_clk %.3f ns at %.1f ns", test, seed, clk_period,
@@ -905,6 +968,7 @@ module rsse_tb;
       "ring_reset": run_ring_reset();
       "ring_load": run_ring_load();
       "startup": run_startup();
+      "loop_gain": run_loop_gain();
       "copy_races": run_copy_races();
       default: fail($sformatf("unknown test '%s'", test));
     endcase

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import rsse_model as model  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
-REQUIRED = ["workload", "short", "load", "startup"]
+REQUIRED = ["workload", "short", "load", "startup", "loop_gain"]
 DIGITS = {"meta.hex": 8, "input.hex": 8, "expected.hex": 10, "loads.hex": 36, "truth.hex": 1}
 NO_TRUTH = 0xFFFFFFFF
 

@@ -203,6 +203,13 @@ CASES = {
         ],
         "allowed_errors": 32,
     },
+    # A phase gain with its low bits set, so that every bit of the loop's
+    # gain products reaches the phase.
+    "loop_gain": {
+        "seed": 16, "blocks": 24, "scale": 96, "ring_ratio": 95, "snr_db": 22.0,
+        "carrier_deg": -70.0, "frequency_hz": -2000.0, "start_offset_deg": 3.0,
+        "channels": [{"channel": CHANNEL_B, "start": 0, "block": 0, "phase_gain": 231}],
+    },
     # The start-up condition of the plan's review: the carrier 40 degrees from
     # the initial phase and a 3 kHz residual. It lies outside the loop's
     # pull-in range and is kept as a known miss.
