@@ -21,7 +21,7 @@ BENCH_FILES := tb/rsse_tb.sv
 XCHECK_FILES := tb/rsse_xcheck_tb.sv
 
 # Runs, each with its plusargs
-BENCH_RUNS := workload stalls-1 stalls-2 outstall core_reset ring_reset ring_load startup copy_races
+BENCH_RUNS := workload stalls-1 stalls-2 outstall core_reset ring_reset ring_load startup copy_races loop_gain
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_stalls-1 := +test=stalls +seed=1
 BENCH_ARGS_stalls-2 := +test=stalls +seed=2
@@ -31,6 +31,7 @@ BENCH_ARGS_ring_reset := +test=ring_reset
 BENCH_ARGS_ring_load := +test=ring_load
 BENCH_ARGS_startup := +test=startup
 BENCH_ARGS_copy_races := +test=copy_races
+BENCH_ARGS_loop_gain := +test=loop_gain
 
 VL_BENCH := $(SIM_DIR)/verilator/rsse_tb
 
