@@ -46,6 +46,7 @@ step layout make "${CI_LAYOUT_TARGET:-final}"
 step early verdict build/ci/early.log signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
 step floorplan make check-floorplan
 step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack --out build/ci/routed
+step scan make scan-shift
 step equivalence make equiv-layout
 
 echo "failed steps:${failures:- none}; steps listed as known misses: $listed"

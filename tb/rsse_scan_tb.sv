@@ -9,7 +9,7 @@ module rsse_scan_tb;
   localparam real TESTER_PERIOD_NS = 40.0;
 
   logic tester_clock = 1'b0;
-  logic [7:0] scan_in = '0;
+  logic [7:0] scan_in = 'x;
   wire [7:0] scan_out;
 
   wire in_ready;
@@ -148,12 +148,17 @@ module rsse_scan_tb;
 
     // Compare every chain bit for bit
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int length = chain_length[chain];
-      int mismatches = 0;
-      int first_mismatch = -1;
-      int first_known = -1;
+      int length;
+      int mismatches;
+      int first_mismatch;
+      int first_known;
       int source;
       int delay;
+
+      length = chain_length[chain];
+      mismatches = 0;
+      first_mismatch = -1;
+      first_known = -1;
 
       for (int cycle = 1; cycle <= cycles; cycle++) begin
         if (first_known < 0 && !$isunknown(seen[chain][cycle])) first_known = cycle;
