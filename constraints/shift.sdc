@@ -72,3 +72,13 @@ set_input_delay {*}$ring -max 16.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# Field copy between the clocks
+# With scan_en at 1 every register captures its scan input, so the held ring
+# fields and the copy request that reach the data pins of the core's field
+# copy carry no value in this mode. The two trees are not balanced against
+# each other, so the hold checks of those data pins are dropped. The chains'
+# own crossings enter scan inputs through the lockup latches and keep their
+# checks.
+set_false_path -hold -from [get_clocks ring_clk] \
+  -to [get_pins {u_field_copy.fields*/D u_field_copy.u_request_sync.meta*/D}]

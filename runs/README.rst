@@ -28,12 +28,15 @@ Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow 
 8     3258.72 x 1965.60          GDS, views   +0.458   0.000    +0.021 100       0     57.3%     `08_shift_hold.rst`_
 9     3258.72 x 2411.64          GDS, views   -0.527   -15.344  -0.015 234       0     72.6%     `09_committed_outline.rst`_
 10    3258.72 x 2411.64          GDS, views   -0.237   -43.973  +0.051 1795      0     72.0%     `09_committed_outline.rst`_
+11    3258.72 x 2411.64          GDS, views   +0.045   0.000    +0.040 1114      0     71.6%     `10_phase_margin.rst`_
+12    3258.72 x 2411.64          GDS, views   -0.346   -6.029   -0.046 2004      0     71.6%     `10_phase_margin.rst`_
+13    3258.72 x 2411.64          GDS, views   +0.045   0.000    +0.040 1114      0     71.6%     `10_phase_margin.rst`_
 T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
 T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
-In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 10 the
-routed one. Hold is after the tree, and in runs 7 to 10 after routing. The
+In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 13 the
+routed one. Hold is after the tree, and in runs 7 to 13 after routing. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 
 .. _01_macro_halo.rst: 01_macro_halo.rst
@@ -45,3 +48,4 @@ floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 .. _07_check_on_bad_input.rst: 07_check_on_bad_input.rst
 .. _08_shift_hold.rst: 08_shift_hold.rst
 .. _09_committed_outline.rst: 09_committed_outline.rst
+.. _10_phase_margin.rst: 10_phase_margin.rst
