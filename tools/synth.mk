@@ -56,8 +56,7 @@ equiv-layout: $(LAYOUT_NETLIST)
 	mkdir -p $(EQ_LAYOUT_DIR)/in
 	$(SYNTH_TOOL) ref --top rsse -G ENGINES=$(ENGINES) --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
 	  --remove-port scan_out --findings $(EQ_LAYOUT_DIR)/in/ref.findings -o $(EQ_LAYOUT_DIR)/in/ref.v $(SYNTH_SOURCES)
-	$(SYNTH_TOOL) -e "read_liberty $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" "read_verilog $(LAYOUT_NETLIST)" \
-	  "link_design rsse" "remove_ports scan_out" "write_verilog -flat $(EQ_LAYOUT_DIR)/in/rsse.v"
+	python3 tools/eqcheck/drop_output.py $(LAYOUT_NETLIST) scan_out $(EQ_LAYOUT_DIR)/in/rsse.v
 	sed "s|@LIBERTY@|$(subst $(synth_space),$(synth_comma) ,$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \
 	  tools/eqcheck/rsse_layout.yaml > $(EQ_LAYOUT_DIR)/job.yaml
 	cd "$$(realpath $(EQ_LAYOUT_DIR))" && $(EQUIV_TOOL) --config job.yaml
