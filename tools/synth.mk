@@ -43,19 +43,20 @@ equiv-synth: $(SYNTH_DIR)/rsse.v
 	cd "$$(realpath $(EQ_DIR))" && $(EQUIV_TOOL) --config job.yaml
 
 # Equivalence of the routed netlist with the RTL
-# The chains exist only in the layout, so scan_out leaves both designs and
-# scan_en is held at 0. The router's repair rebuilt logic cones, so the
-# synthesis stages are no help here.
+# The proof goes in two steps: equiv-synth proves the synthesized netlist equal
+# to the RTL, and this target proves the routed netlist equal to the
+# synthesized one. A direct proof against the RTL ran out of its hour with
+# 8,282 points open. The chains exist only in the layout, so scan_out leaves
+# both netlists and scan_en is held at 0.
 LAYOUT_NETLIST ?= build/layout/final/rsse.v
 EQ_LAYOUT_DIR := build/eq-layout
 
 .PHONY: equiv-layout
 
-equiv-layout: $(LAYOUT_NETLIST)
+equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/rsse.v
 	rm -rf $(EQ_LAYOUT_DIR)/in $(EQ_LAYOUT_DIR)/job.yaml $(EQ_LAYOUT_DIR)/report.json $(EQ_LAYOUT_DIR)/eqcheck.log
 	mkdir -p $(EQ_LAYOUT_DIR)/in
-	$(SYNTH_TOOL) ref --top rsse -G ENGINES=$(ENGINES) --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
-	  --remove-port scan_out --findings $(EQ_LAYOUT_DIR)/in/ref.findings -o $(EQ_LAYOUT_DIR)/in/ref.v $(SYNTH_SOURCES)
+	python3 tools/eqcheck/drop_output.py $(SYNTH_DIR)/rsse.v scan_out $(EQ_LAYOUT_DIR)/in/synth.v
 	python3 tools/eqcheck/drop_output.py $(LAYOUT_NETLIST) scan_out $(EQ_LAYOUT_DIR)/in/rsse.v
 	sed "s|@LIBERTY@|$(subst $(synth_space),$(synth_comma) ,$(patsubst %,'%',$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)))|" \
 	  tools/eqcheck/rsse_layout.yaml > $(EQ_LAYOUT_DIR)/job.yaml
