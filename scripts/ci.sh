@@ -47,7 +47,8 @@ step early verdict build/ci/early.log signoff run signoff/rsse.toml --early "$(m
 step floorplan make check-floorplan
 step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack --out build/ci/routed
 step scan make scan-shift
-step equivalence make equiv-layout
+step equivalence-synth make equiv-synth
+step equivalence-layout make equiv-layout
 
 echo "failed steps:${failures:- none}; steps listed as known misses: $listed"
 echo "$passed passed, $failed failed"
