@@ -45,7 +45,7 @@ step synth make synth
 step layout make ${CI_LAYOUT_TARGETS:-final place}
 step early verdict build/ci/early.log signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
 step floorplan make check-floorplan
-step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack --out build/ci/routed
+step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack,structure,crossings --out build/ci/routed
 step scan make scan-shift
 step equivalence-synth make equiv-synth
 step equivalence-layout make equiv-layout

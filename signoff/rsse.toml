@@ -36,3 +36,20 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from ring_clk to clk registers; they hold the ring register's bit for the low phase of its clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins; each is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.copy_request", "u_field_copy.copy_ack", "u_field_copy.copy_ask"]
+reason = "the four-phase field transfer: the ring's request and the core's acknowledge and copy request, each a level into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.copy_fields"]
+to = ["u_field_copy.fields"]
+reason = "the ring holds these fields while its request is high, and the core loads them only when the synchronized request rises"
