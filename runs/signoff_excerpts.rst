@@ -46,6 +46,30 @@ After it (``--only slack,sdc,exceptions,constrained``)
    PASS  sdc          21 of 21 items passed, 1074 s
    figures: period_ns=8 setup_slack_ns=0.22233 hold_slack_ns=0.063054 timed_endpoints=79368 exceptions=21 excepted_endpoints=3565 max_delays_ns=98
 
-Not run on this layout: gatesim, coverage, size, equiv, rtl, structure,
-crossings, antenna, power, ir, drc, lvs, corners, parasitics, clocks,
-electrical, goals, faults and record.
+Further checks (``--only structure,crossings,clocks,electrical,corners,parasitics``)
+------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 91 s
+           fail latch: 6 latches not listed under [[allow]] what = "latch": scan_lockup_0, scan_lockup_2, scan_lockup_3, scan_lockup_4, scan_lockup_5 and 1 more
+   FAIL  crossings    1 of 2 items passed, 146 s
+           fail unlisted/func: 127 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_reset_sync.u_sync.q (ring_clk), ...
+   FAIL  electrical   16 of 19 items passed, 715 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew231282/X 331.6 fF (at most 300)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   FAIL  parasitics   0 of 3 items passed, 720 s
+           fail slow_1p08V_125C: 16 of 269305 loaded nets have no or partial parasitics (unrouted or open?): scan_out[0], scan_out[1], ...
+   PASS  corners      12 of 12 items passed, 722 s
+   PASS  clocks       16 of 16 items passed, 1077 s
+
+The lockup latches were then allowed, and the crossings given their schemes
+(``signoff/rsse.toml``), after which ``--only structure,crossings`` gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 81 s
+   PASS  crossings    5 of 5 items passed, 134 s
+
+Not run on this layout: gatesim, coverage, size, equiv, rtl, antenna, power,
+ir, drc, lvs, goals, faults and record.
