@@ -402,23 +402,92 @@ outputs.
 Revision B
 ----------
 
-Revision B adds a frequency integrator to every survivor. It is exchanged with
-the phase, and added into each phase update inside the four-cycle loop, with
-the gain field ``FREQ_GAIN``:
+Revision B adds a frequency ``FR[v]`` to every survivor, so that each phase
+loop becomes a second-order loop. FR is a 16-bit signed value in 1/2048 of a
+phase unit per step. It covers -16 to just under +16 phase units per step
+(about 61 kHz either way at 250 Msym/s) and saturates at its limits. It never
+wraps.
+
+The add-compare-select exchanges FR together with the phase, and the new
+survivor w is updated from its predecessor u with the block's own
+``PHASE_GAIN`` and ``FREQ_GAIN``:
 
 .. code-block:: text
 
-   FR[w] = FR[u] + E(u, w) * FREQ_GAIN           (in 1/2^12 of a phase unit)
-   TH[w] = TH[u] + ((E(u, w) * PHASE_GAIN + 1024) >>> 11) + (FR[w] >>> 12)
+   TH[w] = TH[u] + ((E(u, w) * PHASE_GAIN + FR[u] + 1024) >>> 11)      (mod 65536)
+   FR[w] = satF(FR[u] + ((E(u, w) + 128) >>> 8) * FREQ_GAIN)
 
-Re-tracking applies the same update and starts with the saved FR of the same
-survivor. With ``FREQ_GAIN`` at zero every FR stays zero, so revision B's output
-equals revision A's bit for bit.
+``satF(v)`` clamps v to -32768..32767. The phase advances by the frequency
+that the survivor held before the step, and the error enters the frequency
+rounded to 1/256.
 
-For a low orbit the start phase of a block is too old to be used as it is. At
-10 kHz of residual carrier the carrier turns 44 degrees in the 3072 symbols
-between block n and block n + 6E, which is beyond half the outer ring's spacing.
-Revision B therefore carries the frequency across blocks: block n + 6E starts
-with FR set to the best survivor's FR of S_192 of block n, and with its start
-phase advanced by that frequency over the 3072 symbols between them. At zero
-gain both terms are zero.
+Start of a block
+~~~~~~~~~~~~~~~~
+
+The first 6E blocks after a core reset start every survivor with FR = 0 and
+TH = ``INITIAL_PHASE * 256``, as in revision A. Every later block n starts
+all four survivors with
+
+.. code-block:: text
+
+   FR0(n) = FF(n - 6E)
+   TH0(n) = (PF(n - 6E) + 16384*T(n - 6E) + ((G * FF(n - 6E) + 1024) >>> 11))   (mod 65536)
+   G      = 768E - 192
+
+where ``FF(n)`` is the FR of the best survivor of S_192 of block n, the
+survivor whose phase is PF(n). PF(n) is the phase for symbol 128n + 160, and
+step 0 of block n + 6E takes symbol 128n + 768E - 32, so G counts the steps
+between them. At E = 4, G is 2880, which is the 3072 symbols between the
+first symbols of the two blocks less the 192 steps of block n.
+
+Re-tracking
+~~~~~~~~~~~
+
+The traceback keeps the four FR of S_32 of every block beside its four
+phases. Re-tracking starts with ``TH = TH_v`` and ``FR = FR_v`` of S_32, v
+being the subset of L[31], and applies the update of the trellis at every
+step:
+
+.. code-block:: text
+
+   E   = zq*ci - zi*cq            for the point L[k]
+   TH  = TH + ((E * PHASE_GAIN + FR + 1024) >>> 11)
+   FR  = satF(FR + ((E + 128) >>> 8) * FREQ_GAIN)
+
+With ``FREQ_GAIN`` at zero every FR stays zero and the start phase gets no
+advance, so revision B's output equals revision A's bit for bit.
+
+Frequency gain
+~~~~~~~~~~~~~~
+
+The frequency passes down the same 6E chains of blocks as the phase. If a
+chain's frequency is off by d phase units per step, the next block of the
+chain starts about G * d off. Its warm-up pulls that in through the
+first-order term. The phase errors that do it, together with those that hold
+the phase against d for the rest of the block, correct FR by about
+3E * d * ``FREQ_GAIN`` / ``PHASE_GAIN``. Each pass down a chain therefore
+scales the frequency error by about 1 - 3E * ``FREQ_GAIN`` / ``PHASE_GAIN``.
+
+Set ``FREQ_GAIN`` near ``PHASE_GAIN`` / (3E), which is 20 at a
+``PHASE_GAIN`` of 240 and E = 4, so that the error dies out in about one
+pass. Higher gains make the chains ring, and near twice that value they
+diverge.
+
+The first 6E blocks start with no frequency, so revision B starts up under
+revision A's conditions (see `Phase alignment`_ and `Schedule`_). Once the
+chains run, the loop follows a residual carrier that drifts. In the reference
+model at 20 dB, gains from 15 to 25 follow a drift of 1 kHz per 3072 symbols
+(about 80 MHz/s). At a gain of 20 the blocks start about 4 degrees behind the
+carrier on average and 10 degrees at most, which is within the pull-in range.
+
+Implementation
+~~~~~~~~~~~~~~
+
+FR travels with its survivor through the four stage registers of the trellis.
+In the update stage FR[u] is added to the rounding constant of the phase sum
+while the gain product forms, so the phase sum has one input more and the
+loop keeps its four cycles. The rounded error times ``FREQ_GAIN`` is formed
+beside the phase product and feeds only FR. Re-tracking forms the error of
+the decided point in its update stage and updates FR in its rotate stage,
+because FR is next needed one step later. The engine keeps FF of each block
+and adds the advance to the saved final phase when the block ends.
