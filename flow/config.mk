@@ -72,6 +72,11 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
+# Repair keeps a fifth of every capacitance and slew limit in reserve, because
+# sign-off's extraction reads long nets over a tenth above the flow's estimate.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # Clock tree
 # Clusters keep the cells' fanout limit of 8, which binds the tree too. The
 # SRAMs need the hold margin.

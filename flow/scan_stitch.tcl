@@ -142,13 +142,21 @@ proc output_net {block iterm} {
   return $net
 }
 
+# Name new objects after the port without its brackets
+# An instance name with brackets is escaped in the parasitics file, and
+# timing then cannot find it.
+proc scan_object_name {port suffix} {
+  return "[string map {[ _ ] {}} [$port getName]]_$suffix"
+}
+
 proc place_scan_buffer {block port port_net net buffer_master} {
-  set buffer [odb::dbInst_create $block $buffer_master "[$port getName]_scan_buffer"]
+  set buffer [odb::dbInst_create $block $buffer_master [scan_object_name $port buffer]]
   set box [$port getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm X] connect $port_net
   [$buffer findITerm A] connect $net
+  $buffer setDoNotTouch 1
 }
 
 # Drive a scan output from the chain
@@ -183,7 +191,7 @@ proc take_scan_out {block port net buffer_master} {
     if {[string match *tie* $master_name]} {
       if {$sink eq $port && [llength [$port_net getITerms]] > 1} {
         $port disconnect
-        set port_net [odb::dbNet_create $block "[$port getName]_scan"]
+        set port_net [odb::dbNet_create $block [scan_object_name $port net]]
         $port connect $port_net
         place_scan_buffer $block $port $port_net $net $buffer_master
       } elseif {$sink eq $port} {
@@ -225,6 +233,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+
+  # Buffer the scan input at its pin
+  # The flow buffered the ports before the chains existed, so this one
+  # gets its buffer here like every other input. Timing repair would take
+  # the buffer out again, so it is marked to be left alone.
+  set chain_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_${chain}_buffer"]
+  set box [$scan_in getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $chain_net
+  $buffer setDoNotTouch 1
+  set net $chain_net
 
   puts $report "chain $chain [llength $members] scan_in\[$chain\]"
   set previous {}
