@@ -7,6 +7,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 include $(sort $(wildcard tools/*.mk))
+include eco/revision_b.mk
 
 # Inputs of the layout
 NETLIST ?= build/synth/rsse.v
@@ -34,7 +35,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 STAGE_SECTIONS := Floorplan|Placement|Clock tree|Routing|Finishing
 
-.PHONY: all floorplan place cts route final gds views picture check-floorplan clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views picture power-sources check-pins check-floorplan clean-layout FORCE
 
 all: gds views
 
@@ -76,7 +77,10 @@ $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$<,,Routing)
 
-$(STAMPS)/final.sum: $(STAMPS)/route.sum FORCE
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
+	$(call digest,$<,flow/eco.tcl,)
+
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$<,flow/final_timing.tcl,Finishing)
 
 # Netlist and constraints
@@ -110,9 +114,17 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum $(RESULTS)/3_place.odb
 	$(FLOW) do-cts
 
 # Global and detailed routing with fill cells
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
-	$(FLOW) do-route do-5_route.sdc
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
+	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database
+# It repairs the last misses on extracted wires and routes the changed nets
+# again, and its database is the one that finishing reads.
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
 
 # Metal fill, final report and stream-out
 # The final database, DEF and GDS are copied to one folder for the sign-off.
@@ -163,6 +175,21 @@ $(VIEWS)/rsse.lef: $(RESULTS)/6_final.def flow/views.tcl
 	cp $(RESULTS)/6_final.v $(VIEWS)/rsse.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/rsse.spef
 	cp $(RESULTS)/6_final.sdc $(VIEWS)/rsse.sdc
+	python3 scripts/pin_order.py $(RESULTS)/6_final.def $(VIEWS)/rsse.pin_order
+
+# Pins against the frozen pin order
+# The pin order of revision A's layout at RTL freeze is committed, and every
+# later layout must keep it exactly.
+check-pins: $(VIEWS)/rsse.lef
+	diff <(grep -v '^#' flow/pin_order.txt) <(grep -v '^#' $(VIEWS)/rsse.pin_order) \
+	  && echo "check-pins: $(VIEWS)/rsse.pin_order matches flow/pin_order.txt"
+
+# Supply feed points for sign-off
+# Sign-off feeds each rail where the chip's assumed TopMetal2 straps cross the
+# block's TopMetal1 straps. The list is committed and made again from the
+# final DEF whenever the grid or the outline changes.
+power-sources: $(FINAL)/rsse.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< signoff/rsse_power.toml
 
 # Floorplan and scan check
 check-floorplan: $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def

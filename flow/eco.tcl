@@ -1,0 +1,91 @@
+# Timing ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+
+# Extract the routed wires and read them back
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Report the timing that the ECO starts from
+extract_routed $eco_dir/before.spef
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_before_paths.rpt
+
+# Note every cell and where it stands
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup and hold on the extracted wires
+# Resized and added cells get estimated wires until they are routed again,
+# and sign-off's extraction read run 14 about 0.05 ns worse than this one,
+# so the repair aims 0.15 ns above zero.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# Free the wires of every net that touches a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+if {![design_is_routed]} {
+  utl::error FLW 940 "eco: nets are left unrouted"
+}
+
+# Fill the rows again and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report the timing that the ECO leaves
+extract_routed $eco_dir/after.spef
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_paths.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
