@@ -1,16 +1,17 @@
 # Sequence estimator sign-off
-include = "signoff/rsse.limits.toml"
+include = ["signoff/rsse.limits.toml", "signoff/rsse_power.toml"]
 name = "rsse-$revision"
 design = "design.json"
 patience = 3
 
 [vars]
 revision = "a"
+final = "build/layout/final"
 
 [files]
 synth = "build/synth/rsse.v"
-def = "build/layout/final/rsse.def"
-gds = "build/layout/final/rsse.gds"
+def = "$final/rsse.def"
+gds = "$final/rsse.gds"
 
 [[mode]]
 name = "func"
