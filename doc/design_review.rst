@@ -16,32 +16,32 @@ Review of the plan
 ==== ============================================================ ======== ================================================================ ============================================
 Case Failing case                                                 Severity Fix                                                              Test or run
 ==== ============================================================ ======== ================================================================ ============================================
-R1   One traceback per engine holds survivor port B for 289        high     Two traceback contexts per engine, one per survivor memory,      ``test=workload``: ``FIGURE symbols_per_kcycle``
-     cycles a block, against a forward pass every 256 cycles.               which gets a block every 512 cycles                               of 2000 over 304 blocks
+R1   One traceback per engine holds survivor port B for 289       high     Two traceback contexts per engine, one per survivor memory,      ``test=workload``: ``FIGURE
+     cycles a block, against a forward pass every 256 cycles.              which gets a block every 512 cycles                              symbols_per_kcycle`` of 2000 over 304 blocks
      Each block starts 33 cycles later than the last and the
      input settles at 1772 symbols per 1000 cycles.
-R2   One re-tracking context loses a cycle at every change of      medium   Two re-tracking contexts on opposite parities of survivor port   ``test=workload``; ``test=outstall``, which
-     block, so the period becomes 257 cycles (1992 per 1000)                A, the step-31 label in a register, one FIFO per merge bank      measures 2000 again after a long output
-     and a late engine never catches up.                                                                                                       stall
-R3   Blocks that take their start phase only from block n - 6E     high     Blocks compare their best phases at the shared symbol 128n;     ``test=startup``: labels against the
-     form 6E separate phase chains. A 40 degree offset and a 3 kHz          the merge turns each block by T(n) and the engine hands the      transmitted symbols with a 40 degree
-     residual lock blocks 10 to 23 a quarter turn away, and an              aligned phase on (specification, Phase alignment)                offset and a 3 kHz residual
-     exact model shows the same.
-R4   Block 0's warm-up reads input-buffer words that nothing       medium   The distributor writes 32 zero samples ahead of symbol 0 after   ``test=core_reset``; gate-level runs from
-     wrote, so its outputs depend on memory contents.                       a core reset, and the model does the same                        random starts and from all ones
-R5   A bare load toggle between the domains loses the copy after   high     A four-phase request and acknowledge; the core asks for a copy  ``test=core_reset``, ``test=ring_reset``,
-     a core reset alone and copies reset values after a ring                after its reset; a ring reset alone never produces a copy        ``test=copy_races``
+R2   One re-tracking context loses a cycle at every change of     medium   Two re-tracking contexts on opposite parities of survivor port   ``test=workload``; ``test=outstall``, which
+     block, so the period becomes 257 cycles (1992 per 1000) and           A, the step-31 label in a register, one FIFO per merge bank      measures 2000 again after a long output
+     a late engine never catches up.                                                                                                        stall
+R3   Blocks that take their start phase only from block n - 6E    high     Blocks compare their best phases at the shared symbol 128n; the  ``test=startup``: labels against the
+     form 6E separate phase chains. A 40 degree offset and a 3             merge turns each block by T(n) and the engine hands the aligned  transmitted symbols with a 40 degree offset
+     kHz residual lock blocks 10 to 23 a quarter turn away, and            phase on (specification, Phase alignment)                        and a 3 kHz residual
+     an exact model shows the same.
+R4   Block 0's warm-up reads input-buffer words that nothing      medium   The distributor writes 32 zero samples ahead of symbol 0 after a ``test=core_reset``; gate-level runs from
+     wrote, so its outputs depend on memory contents.                      core reset, and the model does the same                          random starts and from all ones
+R5   A bare load toggle between the domains loses the copy after  high     A four-phase request and acknowledge; the core asks for a copy   ``test=core_reset``, ``test=ring_reset``,
+     a core reset alone and copies reset values after a ring               after its reset; a ring reset alone never produces a copy        ``test=copy_races``
      reset alone.
-R6   One shared field copy changes blocks part way through their   medium   Each block takes a snapshot when its first symbol is accepted;  ``test=ring_load``
-     life, and a stall moves the change.                                    the prefilter switches taps at that symbol
-R7   The merge buffers drawn R90 turn their pins away from the     medium   Every macro is placed R0 or MX; the merge buffers continue the   Placement run; the floorplan check
-     merge, their supply stripes run parallel to the Metal5                 lower strips east of a channel                                   (orientations) and sign-off's macros and
-     straps, and the column holds them neither side by side nor                                                                                grid checks
+R6   One shared field copy changes blocks part way through their  medium   Each block takes a snapshot when its first symbol is accepted;   ``test=ring_load``
+     life, and a stall moves the change.                                   the prefilter switches taps at that symbol
+R7   The merge buffers drawn R90 turn their pins away from the    medium   Every macro is placed R0 or MX; the merge buffers continue the   Placement run; the floorplan check
+     merge, their supply stripes run parallel to the Metal5                lower strips east of a channel                                   (orientations) and sign-off's macros and
+     straps, and the column holds them neither side by side nor                                                                             grid checks
      stacked.
-R8   The first outline (3.00 x 2.40 mm) gives revision B 49%       high     The outline is sized for 62% and recomputed from the trial       The floorplan check's utilization on the
-     utilization, not 62%.                                                  synthesis                                                        placed design
-R9   A partition threshold of 140,000 cells of revision A lets     medium   The threshold is 130,000 cells of revision A, counted without   Trial synthesis record in runs/
-     revision B pass 150,000 cells after the outline is frozen.             the buffers of technology mapping
+R8   The first outline (3.00 x 2.40 mm) gives revision B 49%      high     The outline is sized for 62% and recomputed from the trial       The floorplan check's utilization on the
+     utilization, not 62%.                                                 synthesis                                                        placed design
+R9   A partition threshold of 140,000 cells of revision A lets    medium   The threshold is 130,000 cells of revision A, counted without    Trial synthesis record in runs/
+     revision B pass 150,000 cells after the outline is frozen.            the buffers of technology mapping
 ==== ============================================================ ======== ================================================================ ============================================
 
 Second reading
@@ -50,18 +50,21 @@ Second reading
 ==== ============================================================ ======== ================================================================ ============================================
 Case Failing case                                                 Severity Fix or status                                                    Test or run
 ==== ============================================================ ======== ================================================================ ============================================
-S1   Revision B starts every block from a phase 3072 symbols old.  high     Not built yet. The rule is in the specification (Revision B):   The revision B comparison at zero gain, and
-     At 10 kHz of residual carrier the carrier has turned 44                block n + 6E starts with block n's frequency and a start phase   a low-orbit start-up run, both planned for
-     degrees since, so the slicers start on wrong points.                   advanced by it; both terms are zero at zero gain                 revision B
-S2   After a load that changes the prefilter and H1 together,      high     Fixed in the specification (Blocks): steps 128 to 191 of block   ``test=ring_load``, whose load changes the
-     steps 128 to 191 of block n - 1 see new taps with the old              n - 1 use block n's H1 in the trellis and in re-tracking         taps and H1 together and whose channel
-     H1, and 32 decided symbols are wrong at every load.                                                                                       changes at the same symbol
-S3   A second load while the core is in reset is either lost or    medium   Fixed in the specification (Register ring and field copy): the  ``test=copy_races``: two loads in core
-     breaks the rule that held fields stay unchanged.                       ring keeps its latest fields apart from those held for a         reset, then the stream must match the
-                                                                            transfer, and the core asks for a copy only after its reset      second load's fields
-S4   The ring input cannot refuse a beat during its reset, so the  high     Fixed at the ports: ``ring_in_ready`` and ``ring_out_ready``    ``test=ring_reset``: a beat offered in the
-     first bytes after a ring reset are lost and every field                are added, and ``ring_in_ready`` stays low until the ring's      first ``ring_clk`` cycle after the reset
-     moves.                                                                 reset has passed its synchronizer                                waits for ``ring_in_ready``
+S1   Revision B starts every block from a phase 3072 symbols old. high     Built in the revision B patch (eco/): block n + 6E starts with   Patched bench: ``test=workload`` compares
+     At 10 kHz of residual carrier the carrier has turned 44               block n's best frequency and its phase advanced by G times it    every pair with revision A's at zero gain;
+     degrees since, so the slicers start on wrong points.                  (specification, Revision B). Revision B has no initial-          ``test=frequency`` (1 to 7 kHz drift) and
+                                                                           frequency field, so it starts up only within revision A's        ``test=frequency_limit`` fail on revision A.
+                                                                           limits, and a low-orbit start-up run cannot pass. That run is    No low-orbit start-up run
+                                                                           not in the bench
+S2   After a load that changes the prefilter and H1 together,     high     Fixed in the specification (Blocks): steps 128 to 191 of block n ``test=ring_load``, whose load changes the
+     steps 128 to 191 of block n - 1 see new taps with the old             - 1 use block n's H1 in the trellis and in re-tracking           taps and H1 together and whose channel
+     H1, and 32 decided symbols are wrong at every load.                                                                                    changes at the same symbol
+S3   A second load while the core is in reset is either lost or   medium   Fixed in the specification (Register ring and field copy): the   ``test=copy_races``: two loads in core
+     breaks the rule that held fields stay unchanged.                      ring keeps its latest fields apart from those held for a         reset, then the stream must match the second
+                                                                           transfer, and the core asks for a copy only after its reset      load's fields
+S4   The ring input cannot refuse a beat during its reset, so the high     Fixed at the ports: ``ring_in_ready`` and ``ring_out_ready`` are ``test=ring_reset``: a beat offered in the
+     first bytes after a ring reset are lost and every field               added, and ``ring_in_ready`` stays low until the ring's reset    first ``ring_clk`` cycle after the reset
+     moves.                                                                has passed its synchronizer                                      waits for ``ring_in_ready``
 ==== ============================================================ ======== ================================================================ ============================================
 
 Found in implementation
@@ -70,14 +73,18 @@ Found in implementation
 ==== ============================================================ ======== ================================================================ ============================================
 Case Failing case                                                 Severity Fix or status                                                    Test or run
 ==== ============================================================ ======== ================================================================ ============================================
-I1   The start-up case of R3 (carrier 40 degrees from              high     Still open. The specification (Phase alignment) states the      ``tests/check_model.py`` on the
-     ``INITIAL_PHASE``, 3 kHz residual) cannot lock: the 12-point           pull-in range of about 10 degrees and the 2 kHz residual limit;  acquisition case, a listed miss; R3 itself
-     outer ring gives the decision-directed loop false locks 30             the quarter-turn alignment is tested with a start inside that    is shown by ``test=startup``
-     degrees away, so blocks settle 30 degrees off and 4035 of              range and a quarter-turn reload at block 10
+I1   The start-up case of R3 (carrier 40 degrees from             high     Still open. The specification (Phase alignment) states the pull- ``tests/check_model.py`` on the acquisition
+     ``INITIAL_PHASE``, 3 kHz residual) cannot lock: the 12-point          in range of about 10 degrees and the 2 kHz residual limit; the   case, a listed miss; R3 itself is shown by
+     outer ring gives the decision-directed loop false locks 30            quarter-turn alignment is tested with a start inside that range  ``test=startup``
+     degrees away, so blocks settle 30 degrees off and 4035 of             and a quarter-turn reload at block 10
      4608 labels are wrong in the model. No quarter turn repairs
      a 30 degree error.
-I2   Revision A at four engines synthesizes to 238,291 logic      high     Open. By the plan (R9) the engine becomes a hardened partition  Trial synthesis record in runs/
-     cells, beyond the 130,000-cell threshold, and its 3.08 mm2             and the plan is reviewed again. Sized for revision B at 62%,
-     of cells need about 7.6 mm2 of outline at 62%, over the                the outline would also break the 7 mm2 limit, so the trellis
-     7 mm2 limit.                                                           (69% of the logic) must shrink as well
+I2   Revision A at four engines synthesizes to 238,291 logic      high     Open. By the plan (R9) the engine becomes a hardened partition   rial synthesis record and the two-engine
+     cells, beyond the 130,000-cell threshold, and its 3.08 mm2            T and the plan is reviewed again. Two engines (127,875 cells)    trial in runs/
+     of cells need about 7.6 mm2 of outline at 62%, over the 7             were tried and give 1020 symbols per 1000 cycles, because one
+     mm2 limit.                                                            engine's re-tracking and survivor regions allow only about 0.5
+                                                                           symbol per cycle, so four engines stay
+I3   Revision B adds 12.6% of cells and 14.7% of cell area, not   high     Open. The outline is already the largest L that the 7 mm2 limit  Placement of revision B in revision A's
+     the 8% of the plan. In the 6.996 mm2 L, revision B places at          allows, so revision B is built at that density                   outline (runs/)
+     82.7% utilization against 62%.
 ==== ============================================================ ======== ================================================================ ============================================

@@ -24,9 +24,9 @@ the prefilter, the distributor, the register ring and the reset logic.
            0  240.48                                   2431.73  2562.72          3258.72  x (um)
 
 The outline is the largest that the requirements allow, an L of 7.00 mm2,
-because the trial synthesis needs more than that at the target utilization
-(see Sizing). It is recomputed from the measured size at RTL
-freeze and then frozen.
+because the design needs more than that at the target utilization (see
+Sizing). It is frozen at RTL freeze together with the pins, whose order
+stands in ``flow/pin_order.txt``, and revision B is built in it unchanged.
 
 Outline
 -------
@@ -175,19 +175,21 @@ Netlist                           Cell area  Outline (um)       L (mm2)      Uti
 ================================= ========== ================== ============ ===========
 Planned size of revision A        1.967      3258.72 x 1965.60  5.72         57.3%
 The same, revision B (x 1.08)     2.124      3258.72 x 1965.60  5.72         61.9%
-Trial synthesis, revision A       3.387      3258.72 x 2411.64  7.00         72.0%
-The same at 57.4%                 3.387      about 3259 x 2840  about 8.2    57.4%
+Revision A at RTL freeze          3.366      3258.72 x 2411.64  7.00         71.6%
+Revision B, first patch           3.886      3258.72 x 2411.64  7.00         82.7%
+Revision A at 57.4%               3.366      about 3259 x 2840  about 8.2    57.4%
+Revision B at 62%                 3.886      about 3259 x 2960  about 8.5    62.0%
 ================================= ========== ================== ============ ===========
 
-Cell areas are in mm2. The latest trial synthesis has 247,673 cells and, after
-scan replacement, 1.72 times the planned area. At 57.4% it would need an L of
-about 8.2 mm2, over the 7 mm2 that the requirements allow, so the committed
-outline stops at 7.00 mm2 and the floorplan check fails on utilization alone.
-In that outline the trial syntheses placed at 72 to 73%, closed setup after
-placement and after the tree, and routed without a violation (Run records,
-runs 9, 10 and T1). Revision B would stand at about 78% in it. Either the
-design shrinks towards the plan's size or the utilization target moves, and
-that choice is open.
+Cell areas are in mm2, measured by the floorplan check on layout run 14
+(revision A, 253,195 cells after scan replacement) and on the first
+placement of revision B (286,544 cells). Revision B's cell area is 1.155
+times revision A's, not 1.08. At 62% for revision B the L would need about
+8.5 mm2, over the 7 mm2 that the requirements allow, so the frozen outline
+stays at 7.00 mm2 and the floorplan check fails on utilization alone, at
+71.6% for revision A and 82.7% for revision B. Both revisions place, route
+without a router violation and come close to timing in it (Run records,
+runs 14 and B1).
 
 Power grid
 ----------

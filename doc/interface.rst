@@ -108,20 +108,20 @@ reset.
 Field map
 ~~~~~~~~~
 
-======== ================= ======= =========== =========================================
-Position Field             Format  Reset value Use
-======== ================= ======= =========== =========================================
+======== ================== ======= =========== =========================================
+Position Field              Format  Reset value Use
+======== ================== ======= =========== =========================================
 0, 1     ``TAP0_I, TAP0_Q`` s1.6    64, 0       prefilter tap 0, applied to symbol k
 2, 3     ``TAP1_I, TAP1_Q`` s1.6    0, 0        prefilter tap 1, applied to symbol k - 1
 4, 5     ``TAP2_I, TAP2_Q`` s1.6    0, 0        prefilter tap 2
 6, 7     ``TAP3_I, TAP3_Q`` s1.6    0, 0        prefilter tap 3
 8, 9     ``TAP4_I, TAP4_Q`` s1.6    0, 0        prefilter tap 4
-10, 11   ``H1_I, H1_Q``     s0.7    0, 0        feedback tap
-12       ``RING_RATIO``     u0.8    95          inner over outer radius
-13       ``PHASE_GAIN``     u8      32          first-order loop gain
-14       ``FREQ_GAIN``      u8      0           second-order loop gain (revision B only)
-15       ``INITIAL_PHASE``  u8      0           start phase of the first blocks, in 1/256 turn
-======== ================= ======= =========== =========================================
+10, 11   ``H1_I, H1_Q``      s0.7    0, 0        feedback tap
+12       ``RING_RATIO``      u0.8    95          inner over outer radius
+13       ``PHASE_GAIN``      u8      32          first-order loop gain
+14       ``FREQ_GAIN``       u8      0           second-order loop gain (revision B only)
+15       ``INITIAL_PHASE``   u8      0           start phase of the first blocks, in 1/256 turn
+======== ================== ======= =========== =========================================
 
 The fields' use is defined in the specification. Revision A keeps
 ``FREQ_GAIN`` in the chain and reads it back, and nothing else uses it.

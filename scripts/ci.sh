@@ -40,7 +40,7 @@ mkdir -p build/ci
 
 step model python3 tests/check_model.py
 step acquisition python3 tests/check_model.py tests/cases/acquisition
-step function verdict build/ci/function.log signoff run signoff/rsse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out build/ci/function
+step function verdict build/ci/function.log signoff run signoff/rsse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
 step synth make synth
 step layout make ${CI_LAYOUT_TARGETS:-final place}
 step early verdict build/ci/early.log signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
