@@ -42,10 +42,12 @@ step model python3 tests/check_model.py
 step acquisition python3 tests/check_model.py tests/cases/acquisition
 step function verdict build/ci/function.log signoff run signoff/rsse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
 step synth make synth
-step layout make ${CI_LAYOUT_TARGETS:-final place}
+step xcheck make xcheck
+step layout make ${CI_LAYOUT_TARGETS:-final place views}
 step early verdict build/ci/early.log signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
 step floorplan make check-floorplan
-step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack,structure,crossings --out build/ci/routed
+step pins make check-pins
+step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,structure,crossings --out build/ci/routed
 step scan make scan-shift
 step equivalence-synth make equiv-synth
 step equivalence-layout make equiv-layout
