@@ -25,7 +25,28 @@ File                 Contents
 ==================== ==================================================================
 
 ``make gds`` writes ``build/layout/final/rsse.gds``. The pin order is set by
-``flow/pins.tcl``.
+``flow/pins.tcl`` and frozen in ``flow/pin_order.txt``, which
+``scripts/pin_order.py`` wrote from revision A's final DEF at RTL freeze.
+Each line of that file after its two comment lines is one pin:
+
+============ ==================================================================
+Column       Meaning
+============ ==================================================================
+``edge``     the outline edge that holds the pin: ``west``, ``south``,
+             ``east``, ``north``, or the notch's ``notch_west`` and
+             ``notch_south``; revision A's 120 pins use ``west`` (36),
+             ``south`` (42), ``notch_west`` (21) and ``notch_south`` (21)
+``index``    the pin's place along that edge, from 0, counted from the edge's
+             lower or left end
+``pin``      the port name, with its bit in brackets
+``layer``    the pin's metal layer
+``x_um``     the pin shape's centre, in um from the block's lower left corner
+``y_um``
+============ ==================================================================
+
+``make check-pins`` writes the same list from a new layout into the views
+folder and compares it with the frozen file line by line, so a layout that
+moves, renames or re-layers a pin fails. Revision B's layout keeps this order.
 
 Placement in the chip
 ---------------------
