@@ -31,12 +31,22 @@ Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow 
 11    3258.72 x 2411.64          GDS, views   +0.045   0.000    +0.040 1114      0     71.6%     `10_phase_margin.rst`_
 12    3258.72 x 2411.64          GDS, views   -0.346   -6.029   -0.046 2004      0     71.6%     `10_phase_margin.rst`_
 13    3258.72 x 2411.64          GDS, views   +0.045   0.000    +0.040 1114      0     71.6%     `10_phase_margin.rst`_
+14    3258.72 x 2411.64          GDS, views   +0.008   0.000    +0.082           0     71.6%     `12_eco_stage.rst`_
+15    3258.72 x 2411.64          GDS, views   +0.186   0.000    +0.078           0     71.6%     `12_eco_stage.rst`_
+16    3258.72 x 2411.64          GDS, views   +0.186   0.000    +0.078 1298      0     71.6%     `12_eco_stage.rst`_
 T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
 T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
+T3    none                       synthesis                                                       `11_two_engines.rst`_
+B1    3258.72 x 2411.64          GDS          -0.125   -11.4    +0.029           0     82.7%     `13_revision_b.rst`_
+B2    3258.72 x 2411.64          GDS, views   +0.082   0.000    +0.022 2601      0     82.7%     `13_revision_b.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
-In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 13 the
-routed one. Hold is after the tree, and in runs 7 to 13 after routing. The
+In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 16 and B1
+and B2 the routed one; from run 14 on it is the flow's final report, after
+the timing ECO stage. Hold is after the tree, and from run 7 on after
+routing. Overflow was not kept for runs 14, 15 and B1. T3 is a synthesis and
+bench trial at two engines, with no layout. B1 and B2 are revision B in the
+frozen outline, built from ``eco/revision_b.patch``. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 
 .. _01_macro_halo.rst: 01_macro_halo.rst
@@ -49,3 +59,6 @@ floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 .. _08_shift_hold.rst: 08_shift_hold.rst
 .. _09_committed_outline.rst: 09_committed_outline.rst
 .. _10_phase_margin.rst: 10_phase_margin.rst
+.. _11_two_engines.rst: 11_two_engines.rst
+.. _12_eco_stage.rst: 12_eco_stage.rst
+.. _13_revision_b.rst: 13_revision_b.rst
