@@ -35,7 +35,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 STAGE_SECTIONS := Floorplan|Placement|Clock tree|Routing|Finishing
 
-.PHONY: all floorplan place cts route eco final gds views picture power-sources check-pins check-floorplan clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds views picture routed-picture power-sources check-pins check-floorplan clean-layout FORCE
 
 all: gds views
 
@@ -198,11 +198,16 @@ check-floorplan: $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def
 	  $(foreach name,CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(if $($(name)),$(name)="$($(name))")) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Layout picture
+# Layout pictures
+# The routed one goes into the README.
 PICTURE_DEF ?= $(OUTPUTS)placed.def
 picture: $(OUTPUTS)rsse.png
+routed-picture: $(OUTPUTS)rsse_routed.png
+$(OUTPUTS)rsse_routed.png: $(FINAL)/rsse.def scripts/picture.tcl
+	DEF=$< IMAGE=$@ LEF_FILES="$(PLATFORM_LEFS)" QT_QPA_PLATFORM=offscreen SHOW_ROUTING=1 \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
 $(OUTPUTS)rsse.png: $(PICTURE_DEF) scripts/picture.tcl
-	DEF=$< IMAGE=$@ LEF_FILES="$(PLATFORM_LEFS)" QT_QPA_PLATFORM=offscreen \
+	DEF=$< IMAGE=$@ LEF_FILES="$(PLATFORM_LEFS)" QT_QPA_PLATFORM=offscreen SHOW_ROUTING=0 \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 
 clean-layout:

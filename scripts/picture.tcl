@@ -6,10 +6,14 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF)
 
 # Draw cells, macros, pins and blockages
-# Metal layers are hidden, since the grid and the routing would cover the
-# placement.
+# The grid's top straps and the rails are hidden, since they would cover
+# everything. A placed picture hides the signal layers too.
+set hidden {Metal1 TopMetal1 TopMetal2}
+if {![info exists ::env(SHOW_ROUTING)] || $::env(SHOW_ROUTING) eq "0"} {
+  lappend hidden Metal2 Metal3 Metal4 Metal5
+}
 set image_args {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+foreach layer $hidden {
   lappend image_args -display_option [list Layers/$layer false]
 }
 puts "picture: writing $::env(IMAGE)"
