@@ -36,6 +36,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires
+# Routed nets between the distributor and the engine strips read up to a third
+# above the estimate that the flow's repair saw, so the limits are repaired
+# again here with the same margins.
+puts "eco: limits before repair"
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
@@ -84,6 +93,8 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+puts "eco: limits after repair"
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_paths.rpt
 
