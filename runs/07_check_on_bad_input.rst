@@ -19,3 +19,25 @@ The turned macro also covered MB1's keep-out, which the check found as a
 second fault. The first version of the check could not name a pin edge on the
 east or west side and called it "more than one edge". It now names each side.
 The same check on the undamaged DEF passed every item.
+
+The other checks on bad inputs
+------------------------------
+
+Each of the project's other checks was run once on a damaged copy of run
+17's results, in a scratch folder outside the checkout, and failed with a
+non-zero exit. The same checks on the undamaged results pass.
+
+=================== ================================================ ===================================================
+Check               Damage                                           What it printed
+=================== ================================================ ===================================================
+``make scan-shift`` ``scan_in[0]`` and ``scan_in[1]`` swapped at     ``scan: chain 0 carries the pattern of scan_in[1]
+                    their port buffers in the routed netlist         after 2319 clocks, expected scan_in[0] after
+                                                                     2319`` and ``SCAN FAIL: 2 of 8 chains``
+``make check-pins`` ``in_i0[0]`` moved 5.2 um along the west edge    the differing line of the pin order, exit 2
+                    in a copy of the views' pin order
+``make xcheck``     the reset of ``out_valid`` deleted in a copy     ``XCHECK FAIL 873 unknown values on the control
+                    of the merge's output stage                      outputs``
+=================== ================================================ ===================================================
+
+The routed netlist's equivalence check failed on a netlist with one gate
+changed (``tools/README.rst``, Equivalence).

@@ -1,5 +1,5 @@
-Runs B1 and B2: revision B in the frozen outline
-================================================
+Runs B1 to B3: revision B in the frozen outline
+===============================================
 
 Revision B adds the frequency integrator of the specification (Revision B) to
 every survivor's phase loop. ``eco/revision_b.patch`` holds the change to the
@@ -40,29 +40,34 @@ Layout
 Both runs used revision B's synthesis of this commit's patch: 265,376 logic
 cells (271,510 cells in all, 22,492 flip-flops), against 235,949 logic cells
 (241,128 in all, 18,556 flip-flops) for revision A in run 16, 12.5% more.
-B1 was built with an earlier, uncommitted state of the flow, B2 with this
-commit's flow, ECO stage included. Slack is the flow's, in ns, at the slow
+B1 was built with an earlier, uncommitted state of the flow, B2 with the
+ECO stage of layout run 16, and B3 with this commit's flow, whose ECO stage
+also repairs slew and capacitance on the extracted wires (run 17). B3
+repeated B2 up to the routed database and reran only the ECO stage and
+finishing; its ECO resized 18 cells and added 8 buffers for 13 capacitance
+and 1 slew violation, then repaired setup at 110 endpoints and added 325 hold
+buffers, and routed 1020 nets again with no violation left. Slack is the flow's, in ns, at the slow
 corner (setup) and fast corner (hold) on extracted wires.
 
-=============================== ============ ============ ============
-Figure                          Run 16 (A)   B1           B2
-=============================== ============ ============ ============
-Cells placed                    253,195      286,544      286,544
-Utilization over the L          71.58%       82.65%       82.65%
-Placed cell area (mm2)          3.3657       3.8860       3.8860
-Global route overflow           1298         not kept     2601
-Routed setup, before the ECO    +0.208       -0.170       -0.439
-Routed setup, after the ECO     +0.208       -0.106       +0.140
-Final setup                     +0.186       -0.125       +0.082
-Final hold                      +0.078       +0.029       +0.022
-Router DRC                      0            0            0
-Scan chains                     8, 2319-2320 8            8, 2811-2812
-Pin order against the frozen    same         same         same
-=============================== ============ ============ ============
+=============================== ============ ============ ============ ============
+Figure                          Run 17 (A)   B1           B2           B3
+=============================== ============ ============ ============ ============
+Cells placed                    253,195      286,544      286,544      286,544
+Utilization over the L          71.58%       82.65%       82.65%       82.65%
+Placed cell area (mm2)          3.3657       3.8860       3.8860       3.8860
+Global route overflow           1298         not kept     2601         2601
+Routed setup, before the ECO    +0.208       -0.170       -0.439       -0.439
+Routed setup, after the ECO     +0.208       -0.106       +0.140       +0.134
+Final setup                     +0.192       -0.125       +0.082       +0.076
+Final hold                      +0.078       +0.029       +0.022       +0.019
+Router DRC                      0            0            0            0
+Scan chains                     8, 2319-2320 8            8, 2811-2812 8, 2811-2812
+Pin order against the frozen    same         same         same         same
+=============================== ============ ============ ============ ============
 
-In B2 the misses before the ECO were all on the ``out_ready`` input, whose
-budget of 3.6 ns leaves 4.4 ns for the path into the output register; the
-ECO cleared them. After the ECO the worst paths are the slice stage's SRAM
+In B2 and B3 the misses before the ECO were all on the ``out_ready`` input,
+whose budget of 3.6 ns leaves 4.4 ns for the path into the output register,
+and the ECO cleared them. After the ECO the worst paths are the slice stage's SRAM
 read into the rotated sample (+0.14 ns). B1's misses stood in the slice stage
 (``s_rotated`` to ``a_error``) and the ACS.
 
@@ -81,7 +86,7 @@ requirements allow (6.996 mm2), so neither target can be met in it:
 - in that outline revision A would stand at 53.7%.
 
 The outline and the pins were frozen as they are, with both utilizations
-listed as open (``floorplan`` in ``signoff/pending``). B2 shows that revision
+listed as open (``floorplan`` in ``signoff/pending``). B3 shows that revision
 B routes and meets the flow's timing at 82.65% in it, with no change to the
 die, the core or the pins (``make check-pins`` in the copy passes).
 
@@ -90,5 +95,5 @@ Sign-off of revision B
 
 The copy's ``signoff/rsse.toml`` names revision ``b`` and holds
 revision A's final DEF as ``[frozen] start`` with ``keep = ["pins",
-"pin_order", "outline"]``. The checks that were run on B2, and their results,
+"pin_order", "outline"]``. The checks that were run on B3, and their results,
 are in ``signoff_excerpts.rst``.

@@ -34,18 +34,20 @@ Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow 
 14    3258.72 x 2411.64          GDS, views   +0.008   0.000    +0.082           0     71.6%     `12_eco_stage.rst`_
 15    3258.72 x 2411.64          GDS, views   +0.186   0.000    +0.078           0     71.6%     `12_eco_stage.rst`_
 16    3258.72 x 2411.64          GDS, views   +0.186   0.000    +0.078 1298      0     71.6%     `12_eco_stage.rst`_
+17    3258.72 x 2411.64          GDS, views   +0.192   0.000    +0.078 1298      0     71.6%     `12_eco_stage.rst`_
 T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
 T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
 T3    none                       synthesis                                                       `11_two_engines.rst`_
 B1    3258.72 x 2411.64          GDS          -0.125   -11.4    +0.029           0     82.7%     `13_revision_b.rst`_
 B2    3258.72 x 2411.64          GDS, views   +0.082   0.000    +0.022 2601      0     82.7%     `13_revision_b.rst`_
+B3    3258.72 x 2411.64          GDS, views   +0.076   0.000    +0.019 2601      0     82.7%     `13_revision_b.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
-In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 16 and B1
-and B2 the routed one; from run 14 on it is the flow's final report, after
+In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 17 and B1 to
+B3 the routed one; from run 14 on it is the flow's final report, after
 the timing ECO stage. Hold is after the tree, and from run 7 on after
 routing. Overflow was not kept for runs 14, 15 and B1. T3 is a synthesis and
-bench trial at two engines, with no layout. B1 and B2 are revision B in the
+bench trial at two engines, with no layout. B1 to B3 are revision B in the
 frozen outline, built from ``eco/revision_b.patch``. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 
