@@ -198,6 +198,17 @@ check-floorplan: $(OUTPUTS)placed.def $(OUTPUTS)global_placed.def
 	  $(foreach name,CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(if $($(name)),$(name)="$($(name))")) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Phase-update slack
+# Revision B's frequency term goes into the phase update, so the placed slack
+# there is measured on its own, with placement wires and ideal clocks.
+SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: phase-slack
+phase-slack: $(OUTPUTS)placed.def
+	LEF_FILES="$(PLATFORM_LEFS)" LIB_FILES="$(SLOW_LIBS)" PLACED_DEF=$< SDC=$(FLOW_SDC) \
+	  openroad -no_init -no_splash -exit scripts/phase_slack.tcl
+
 # Layout pictures
 # The routed one goes into the README.
 PICTURE_DEF ?= $(OUTPUTS)placed.def
