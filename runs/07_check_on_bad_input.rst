@@ -39,5 +39,6 @@ Check               Damage                                           What it pri
                     of the merge's output stage                      outputs``
 =================== ================================================ ===================================================
 
-The routed netlist's equivalence check failed on a netlist with one gate
-changed (``tools/README.rst``, Equivalence).
+Both equivalence checks failed on a netlist with one gate changed, the
+synthesized one on run 17's and the routed one on run 13's (``tools/README.rst``,
+Equivalence).
