@@ -51,6 +51,16 @@ bench trial at two engines, with no layout. B1 to B3 are revision B in the
 frozen outline, built from ``eco/revision_b.patch``. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 
+RTL freeze
+----------
+
+RTL freeze is declared at commit ``e651d09`` ("Add the whole RTL of revision
+A at four engines"), the last change under ``rtl/``. Runs 13 to 17 and B1 to
+B3 were built from it (B1 to B3 with ``eco/revision_b.patch`` applied). The
+sign-off's reports on those layouts called for changes in the flow, the scan
+stitching and the constraints only. The outline and the pin placement were
+frozen with run 15, and ``flow/pin_order.txt`` holds the pin order.
+
 .. _01_macro_halo.rst: 01_macro_halo.rst
 .. _02_placement_repair.rst: 02_placement_repair.rst
 .. _03_channel_and_notch_pins.rst: 03_channel_and_notch_pins.rst
