@@ -95,5 +95,17 @@ Sign-off of revision B
 
 The copy's ``signoff/rsse.toml`` names revision ``b`` and holds
 revision A's final DEF as ``[frozen] start`` with ``keep = ["pins",
-"pin_order", "outline"]``. The checks that were run on B3, and their results,
-are in ``signoff_excerpts.rst``.
+"pin_order", "outline"]``. ``signoff run signoff/rsse.toml --only
+frozen,placement,routing,slack,electrical -j 8`` was started on B3 in the copy.
+When this record was written it had printed:
+
+.. code-block:: text
+
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/rsse-build/revb/so_b3
+   PASS  placement    3 of 3 items passed, 156 s
+   PASS  frozen       3 of 3 items passed, 929 s
+
+So revision B keeps revision A's outline, pins and pin order, as the
+sign-off judges them. Its routing, slack and electrical checks had not ended,
+and no whole sign-off of revision B has been run. Revision B is therefore not
+signed off.
