@@ -4,8 +4,8 @@ Integration notes
 The block is one flat hard macro, ``rsse``, with two clocks, 18 SRAMs inside
 and its supply pins on TopMetal1. This page lists what the chip must provide
 and what it receives. The function and the ports are given in
-:doc:`specification` and :doc:`interface`, and the outline in
-:doc:`floorplan`.
+*Sequence estimator specification* and *Interface*, and the outline in
+*Floorplan*.
 
 Hand-off views
 --------------
@@ -59,7 +59,7 @@ those on the south edge and the notch's south edge on Metal2.
 TopMetal2 belongs to the chip. The block's TopMetal1 straps must be fed from
 the chip's TopMetal2 grid at their crossings. The IR budget of 3% per rail
 is shared out as 2% for the block, fed at the assumed TopMetal2 straps given
-in :doc:`floorplan`, and 1% for the chip's grid above it.
+in *Floorplan*, and 1% for the chip's grid above it.
 
 Clocks and resets
 -----------------
@@ -83,7 +83,7 @@ Register ring
 The ring's pins on the south edge join the block into the chip's
 configuration daisy chain. ``ring_out_*`` of this block drives the next
 block's ``ring_in_*``, and both directions carry a ready. The ring reads back
-through the chain, as :doc:`interface` describes.
+through the chain, as *Interface* (Register ring) describes.
 
 Known limits
 ------------

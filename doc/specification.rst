@@ -15,7 +15,7 @@ with 18 two-port SRAMs. Revision A ships for GEO links. Revision B adds a
 second-order phase loop and is built in revision A's outline, pins and layers.
 
 The ports, the ring fields and what can be observed at them are given in
-:doc:`interface`. This document defines the function exactly, so that the
+*Interface*. This document defines the function exactly, so that the
 reference model and the RTL agree bit for bit, and derives the sizes, the
 schedule and the margins.
 
@@ -345,7 +345,7 @@ Register ring and field copy
 ----------------------------
 
 The ring is a 16-byte chain on ``ring_clk``. The field map, the beat format and
-the handshake at the pins are given in :doc:`interface`. A load beat copies the
+the handshake at the pins are given in *Interface*. A load beat copies the
 chain into the ring's latest fields. The core uses only its own copy of the
 fields, which it takes through a four-phase request and acknowledge:
 
