@@ -50,10 +50,12 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Reserve the phase-update margin
 # Synthesis otherwise spends every spare picosecond on area. The stages that
-# close the trellis and re-tracking phase updates keep 1.2 ns here, so that
-# the placed design keeps the 1.0 ns that revision B's frequency term needs.
-# This bound exists in synthesis only and is tighter than the clock.
-set_max_delay 6.8 -to [get_cells -hierarchical {r_phase* rr_phase*}]
+# close the trellis and re-tracking phase updates are bounded 2.2 ns inside
+# the clock, because placement takes back about 1 ns of what synthesis keeps
+# and revision B's frequency term needs 1.0 ns of placed slack there. Bounds
+# of 6.8 and 6.4 ns left only 0.75 and 0.90 ns after placement. This bound
+# exists in synthesis only.
+set_max_delay 5.8 -to [get_cells -hierarchical {r_phase* rr_phase*}]
 
 # Keep every instantiated clock gate, also one whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
