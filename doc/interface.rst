@@ -84,6 +84,29 @@ symbols leave once symbol 128n + 159 has been accepted and the block has been
 decided. ``out_ready`` may stay low for any time. The block then stops taking
 input once its buffers are full, and loses nothing.
 
+Latency
+-------
+
+The first output pair after a core reset comes a fixed number of cycles after
+the first input pair, provided that block 0 arrives without a gap. Number the
+rising edges of ``clk`` from the release of ``rst_n``, so that the first edge
+after the release is edge 1. If pair 0 is accepted at edge a and pairs 1 to 79
+at the 79 edges that follow, ``out_valid`` is first high at edge a + L.
+
+========== =====
+a mod 4    L
+========== =====
+0          1417
+1          1419
+2          1418
+3          1417
+========== =====
+
+At 125 MHz the longest of these, 1419 cycles, is 11.35 us. The figure does not depend on ``out_ready``, on the
+input after pair 79, on ring loads or on ``ring_clk``. It holds with
+``test_mode`` low and a release of ``rst_n`` that meets the recovery time of
+its synchronizer.
+
 Register ring
 -------------
 

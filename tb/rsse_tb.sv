@@ -9,6 +9,10 @@ module rsse_tb;
   localparam int MISMATCH_LINES = 8;
   localparam int IDLE_LIMIT = 20000;
   localparam logic [127:0] FIELD_RESET = 128'h0000_205f_0000_0000_0000_0000_0000_0040;
+  localparam int BLOCK0_PAIRS = 80;
+
+  // First output latency, indexed by the first pair's edge after the release, modulo 4
+  localparam int FIRST_OUTPUT_LATENCY [4] = '{1417, 1419, 1418, 1417};
 
   // Clocks and run settings
   real clk_period = 8.0;
@@ -125,6 +129,7 @@ module rsse_tb;
   int in_next = 0;
   int in_limit = 0;
   int in_stall_left = 0;
+  int first_offer = 0;
   int stream_first_cycle = -1;
   int stream_last_cycle = -1;
   int stream_pairs = 0;
@@ -143,6 +148,9 @@ module rsse_tb;
   int first_mismatch = -1;
   int differing_pairs = 0;
   int label_errors = 0;
+  bit latency_open = 1'b0;
+  bit latency_steady = 1'b0;
+  int latency_checks = 0;
 
   // Ring driver and model state
   logic [8:0] ring_queue [$];
@@ -284,6 +292,8 @@ module rsse_tb;
         fail("in_ready is high within two cycles of the core reset's release");
       if (in_valid && !in_ready && stream_first_cycle >= 0 && in_next < in_limit)
         ready_low_cycles++;
+      if (latency_open)
+        watch_latency();
       if (in_valid && in_ready)
         take_input();
       if (out_valid && out_ready)
@@ -295,14 +305,38 @@ module rsse_tb;
     in_pending = 1'b0;
     in_next++;
     stream_pairs++;
-    if (stream_first_cycle < 0)
+    if (stream_first_cycle < 0) begin
       stream_first_cycle = cycle;
+      latency_open = 1'b1;
+      latency_steady = !test_mode;
+    end
     stream_last_cycle = cycle;
     if (window_start >= 0 && cycle >= window_start) begin
       window_pairs++;
       window_last_cycle = cycle;
     end
     last_activity = cycle;
+  endtask
+
+  // Time the first output pair of a stream whose block 0 came in without a gap
+  task automatic watch_latency();
+    int offset;
+    int want;
+    if (in_next < BLOCK0_PAIRS && !(in_valid && in_ready))
+      latency_steady = 1'b0;
+    if (!out_valid)
+      return;
+    latency_open = 1'b0;
+    if (!latency_steady)
+      return;
+    offset = stream_first_cycle - core_release_cycle;
+    want = FIRST_OUTPUT_LATENCY[offset % 4];
+    latency_checks++;
+    if (cycle - stream_first_cycle != want)
+      fail($sformatf("first output pair offered %0d cycles after the first input pair, not %0d (first pair at edge %0d after the release)",
+                     cycle - stream_first_cycle, want, offset));
+    note($sformatf("first output pair offered %0d cycles after the first input pair, which came at edge %0d after the release",
+                   cycle - stream_first_cycle, offset));
   endtask
 
   task automatic take_output();
@@ -367,6 +401,9 @@ module rsse_tb;
   end
 
   function automatic bit input_stalled();
+    // Hold the first pair for its chosen edge
+    if (cycle < core_release_cycle + first_offer - 1)
+      return 1'b1;
     if (in_throttle > 0) begin
       if (in_gap_left > 0) begin
         in_gap_left--;
@@ -580,6 +617,7 @@ module rsse_tb;
     stream_last_cycle = -1;
     stream_pairs = 0;
     ready_low_cycles = 0;
+    latency_open = 1'b0;
   endtask
 
   task automatic core_reset_assert();
@@ -601,6 +639,9 @@ module rsse_tb;
     while (in_ready !== 1'b1)
       @(posedge clk);
     release_wait = cycle - wait_start;
+    if (first_offer > 0 && release_wait + 2 >= first_offer)
+      fail($sformatf("in_ready rose %0d cycles after the release, too late to offer the first pair at edge %0d", release_wait,
+                     first_offer));
     if (test_mode)
       note($sformatf("core reset released in test mode, in_ready rose after %0d cycles", release_wait));
     else
@@ -681,6 +722,8 @@ module rsse_tb;
     note($sformatf("%0d pairs accepted in %0d cycles, in_ready low in %0d of them", stream_pairs,
                    stream_last_cycle - stream_first_cycle + 1, ready_low_cycles));
     $display("FIGURE symbols_per_kcycle %0d", rate);
+    if (latency_checks != 1)
+      fail($sformatf("the first output latency was timed %0d times, not once", latency_checks));
     if (ready_low_cycles > 0)
       fail($sformatf("in_ready fell in %0d cycles of the sustained stream (%0d symbols per kcycle)", ready_low_cycles, rate));
   endtask
@@ -740,6 +783,28 @@ module rsse_tb;
     stream_loads();
     finish_stream();
     compare_release();
+    time_first_output();
+
+    // Stream the whole case once more on the free ring_clk
+    core_reset_release();
+    stream_loads();
+    finish_stream();
+    if (latency_checks != 7)
+      fail($sformatf("the first output latency was timed %0d times, not 7", latency_checks));
+  endtask
+
+  // Start a stream at four successive edges after the release, one for each
+  // row of the latency table, and reset again after the first output pair
+  task automatic time_first_output();
+    for (int offset = 61; offset <= 64; offset++) begin
+      first_offer = offset;
+      core_reset_release();
+      wait_outputs(1);
+      check_prefix();
+      core_reset_assert();
+      wait_cycles(4);
+    end
+    first_offer = 0;
   endtask
 
   // Release the core once through its reset synchronizer and once with
@@ -766,15 +831,12 @@ module rsse_tb;
                      waits[0], waits[1]));
     note($sformatf("the reset synchronizer holds the core for %0d cycles", waits[0] - waits[1]));
 
-    // Return to functional mode and the free ring_clk for a full stream
+    // Return to functional mode and the free ring_clk
     core_reset_assert();
     wait_cycles(4);
     test_mode = 1'b0;
     ring_locked = 1'b0;
     wait_ring_cycles(4);
-    core_reset_release();
-    stream_loads();
-    finish_stream();
   endtask
 
   task automatic run_ring_reset();
