@@ -46,7 +46,35 @@ report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
+
+# Take delay cells off the paths that still miss setup
+# Hold repair can put a delay cell on a segment that a setup-critical path
+# shares with a hold-critical one, where setup repair cannot take it back.
+# Removing them lets the hold repair below buffer the hold-critical loads
+# alone. A layout that setup repair closes skips this and is left unchanged.
+set removed_delay_cells 0
+if {[sta::worst_slack -max] < 0} {
+  set delay_cells {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+        dict set delay_cells [get_full_name $cell] 1
+      }
+    }
+  }
+  puts "eco: setup still missed, [dict size $delay_cells] delay cells on the failing paths"
+  if {[dict size $delay_cells] > 0} {
+    remove_buffers {*}[dict keys $delay_cells]
+    set removed_delay_cells 1
+  }
+}
 repair_timing -hold -hold_margin 0.03
+
+# Repair setup once more if the new hold cells broke it
+if {$removed_delay_cells && [sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+}
 detailed_placement
 check_placement -verbose
 

@@ -37,10 +37,10 @@ the same 4035 label errors as revision A, because its frequency gain is 0.
 Layout
 ------
 
-Both runs used revision B's synthesis of this commit's patch: 265,376 logic
-cells (271,510 cells in all, 22,492 flip-flops), against 235,949 logic cells
-(241,128 in all, 18,556 flip-flops) for revision A in run 16, 12.5% more.
-B1 was built with an earlier, uncommitted state of the flow, B2 with the
+B1 to B3 used revision B's synthesis with the 6.8 ns phase-update bound:
+265,376 logic cells (271,510 cells in all, 22,492 flip-flops), against
+235,949 logic cells (241,128 in all, 18,556 flip-flops) for revision A in run
+16, 12.5% more. B1 was built with an earlier, uncommitted state of the flow, B2 with the
 ECO stage of layout run 16, and B3 with this commit's flow, whose ECO stage
 also repairs slew and capacitance on the extracted wires (run 17). B3
 repeated B2 up to the routed database and reran only the ECO stage and
@@ -49,27 +49,58 @@ and 1 slew violation, then repaired setup at 110 endpoints and added 325 hold
 buffers, and routed 1020 nets again with no violation left. Slack is the flow's, in ns, at the slow
 corner (setup) and fast corner (hold) on extracted wires.
 
-=============================== ============ ============ ============ ============
-Figure                          Run 17 (A)   B1           B2           B3
-=============================== ============ ============ ============ ============
-Cells placed                    253,195      286,544      286,544      286,544
-Utilization over the L          71.58%       82.65%       82.65%       82.65%
-Placed cell area (mm2)          3.3657       3.8860       3.8860       3.8860
-Global route overflow           1298         not kept     2601         2601
-Routed setup, before the ECO    +0.208       -0.170       -0.439       -0.439
-Routed setup, after the ECO     +0.208       -0.106       +0.140       +0.134
-Final setup                     +0.192       -0.125       +0.082       +0.076
-Final hold                      +0.078       +0.029       +0.022       +0.019
-Router DRC                      0            0            0            0
-Scan chains                     8, 2319-2320 8            8, 2811-2812 8, 2811-2812
-Pin order against the frozen    same         same         same         same
-=============================== ============ ============ ============ ============
+=============================== ============ ============ ============ ============ ============ ============
+Figure                          Run 17 (A)   B1           B2           B3           B4           B5
+=============================== ============ ============ ============ ============ ============ ============
+Cells placed                    253,195      286,544      286,544      286,544      289,096      289,096
+Utilization over the L          71.58%       82.65%       82.65%       82.65%       83.32%       83.32%
+Placed cell area (mm2)          3.3657       3.8860       3.8860       3.8860       3.9173       3.9173
+Global route overflow           1298         not kept     2601         2601         1599         1599
+Routed setup, before the ECO    +0.208       -0.170       -0.439       -0.439       -0.032       -0.032
+Routed setup, after the ECO     +0.208       -0.106       +0.140       +0.134       -0.025       +0.027
+Final setup                     +0.192       -0.125       +0.082       +0.076       -0.061       +0.001
+Final hold                      +0.078       +0.029       +0.022       +0.019       +0.075       +0.078
+Router DRC                      0            0            0            0            0            0
+Scan chains                     8, 2319-2320 8            8, 2811-2812 8, 2811-2812 8, 2811-2812 8, 2811-2812
+Pin order against the frozen    same         same         same         same         same         same
+=============================== ============ ============ ============ ============ ============ ============
 
 In B2 and B3 the misses before the ECO were all on the ``out_ready`` input,
 whose budget of 3.6 ns leaves 4.4 ns for the path into the output register,
 and the ECO cleared them. After the ECO the worst paths are the slice stage's SRAM
 read into the rotated sample (+0.14 ns). B1's misses stood in the slice stage
 (``s_rotated`` to ``a_error``) and the ACS.
+
+B4 is revision B with the 5.8 ns bound of run 18 and the ECO stage of run
+18, built at 6 threads as B3 was: 267,926 logic cells (274,055 in all). Its
+frequency term keeps 0.660 ns of placed slack in the trellis's update
+stage and 0.738 ns in re-tracking (``make phase-slack`` in the copy). B4
+misses the flow's final setup by 0.061 ns at four endpoints. Two paths
+stand out in the reports:
+
+- ``in_valid`` into the prefilter's ``sample_i[0][0]`` spends 3.2 ns in the
+  port budget and 1.3 ns in two hold delay cells ahead of the register;
+- the distributor's ``zeroing`` register into ``buf_addr`` starts behind a
+  0.77 ns hold delay cell on its output and is clocked 0.28 ns later than
+  its capture register.
+
+The ECO's setup repair made no change on either. It judged every step
+dearer in area than the slack it gained and took each one back. A scratch
+trial that repeated the repair with area weighted far more lightly (a
+tool option, 17.9% of area for 1% of the period) took every step back
+too. The misses come from delay cells that the flow's hold repair put on
+shared segments, together with clock skew.
+
+B5 repeats B4 up to the routed database with this commit's ECO stage. Where
+setup repair leaves a miss, the stage removes every delay cell on the
+failing paths (four in B5), repairs hold again, which buffers the
+hold-critical loads alone, and repairs setup once more if hold repair broke
+it. B5 meets the flow's timing by 0.001 ns (setup) and 0.078 ns (hold), with
+no router violation. The worst paths now run from the trellis's rotated
+sample into the projection (+0.00 ns) and from ``zeroing`` into
+``buf_addr`` (+0.01 ns). Revision A's run 18 skips the new step, since its
+setup repair closes, and a scratch rebuild with this ECO stage gave a final DEF
+identical to run 18's.
 
 The outline
 -----------
