@@ -92,6 +92,27 @@ foreach inst $cells {
 }
 set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 3}]
 
+# Move the last flop that is no synchronizer first stage to the end
+# A first stage must feed nothing but its second stage, so it may not end a
+# chain or drive the lockup latch where the shift passes to clk.
+proc end_on_plain_flop {members chain first_stages} {
+  set end [expr {[llength $members] - 1}]
+  for {set index $end} {$index >= 0} {incr index -1} {
+    if {![dict get $first_stages [[lindex $members $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    utl::error FLW 932 "scan stitch: chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $end} {
+    set keeper [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend members $keeper
+  }
+  return $members
+}
+
 # Cut the serpentine into balanced chains
 set total [llength $ordered]
 set chains {}
@@ -111,24 +132,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend early $inst
     }
   }
-  set members [concat $early $late]
-
-  # Keep the chain from ending on a synchronizer's first stage
-  set end [expr {[llength $members] - 1}]
-  for {set index $end} {$index >= 0} {incr index -1} {
-    if {!$first_stage([[lindex $members $index] getName])} {
-      break
-    }
+  if {[llength $early] > 0 && [llength $late] > 0} {
+    set early [end_on_plain_flop $early $chain [array get first_stage]]
   }
-  if {$index < 0} {
-    utl::error FLW 932 "scan stitch: chain $chain holds only synchronizer first stages"
-  }
-  if {$index != $end} {
-    set keeper [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $keeper
-  }
-  lappend chains $members
+  lappend chains [end_on_plain_flop [concat $early $late] $chain [array get first_stage]]
 }
 
 # Find or make the net on an output pin
