@@ -79,13 +79,13 @@ I1   The start-up case of R3 (carrier 40 degrees from             high     Still
      degrees away, so blocks settle 30 degrees off and 4035 of             and a quarter-turn reload at block 10
      4608 labels are wrong in the model. No quarter turn repairs
      a 30 degree error.
-I2   Revision A at four engines synthesizes to 235,949 logic      high     Open. By the plan (R9) the engine would become a hardened        Trial synthesis record and trial T3 (two
-     cells (synthesis of layout run 17), beyond the 130,000-cell           partition and the plan would be reviewed again. Two engines      engines) in the run records
-     threshold of the plan, and its 3.37 mm2 of placed cells need          (127,875 cells) were tried and give 1020 symbols per 1000
+I2   Revision A at four engines synthesizes to 235,407 logic      high     Open. By the plan (R9) the engine would become a hardened        Trial synthesis record and trial T3 (two
+     cells (synthesis of layout run 18), beyond the 130,000-cell           partition and the plan would be reviewed again. Two engines      engines) in the run records
+     threshold of the plan, and its 3.35 mm2 of placed cells need          (127,875 cells) were tried and give 1020 symbols per 1000
      about 8 mm2 of outline at 57%, over the 7 mm2 limit.                  cycles, because one engine's re-tracking and survivor regions
                                                                            allow only about 0.5 symbol per cycle, so the block keeps four
                                                                            engines in one flat level.
-I3   Revision B adds 12.5% of logic cells and 15.5% of placed     high     Open. The outline is already the largest L that the 7 mm2 limit  Runs B1 and B2 of revision B in revision A's
+I3   Revision B adds 13.8% of logic cells and 16.9% of placed     high     Open. The outline is already the largest L that the 7 mm2 limit  Runs B1 to B6 of revision B in revision A's
      cell area, not the 8% of the plan. In the 6.996 mm2 L,                allows, so revision B is built at that density. It routes there  frozen outline
-     revision B places at 82.65% utilization against 62%.                  with no violation and meets the flow's timing (run B2).
+     revision B places at 83.32% utilization against 62%.                  with no violation and meets the flow's timing (run B6).
 ==== ============================================================ ======== ================================================================ ============================================

@@ -49,21 +49,21 @@ and 1 slew violation, then repaired setup at 110 endpoints and added 325 hold
 buffers, and routed 1020 nets again with no violation left. Slack is the flow's, in ns, at the slow
 corner (setup) and fast corner (hold) on extracted wires.
 
-=============================== ============ ============ ============ ============ ============ ============
-Figure                          Run 17 (A)   B1           B2           B3           B4           B5
-=============================== ============ ============ ============ ============ ============ ============
-Cells placed                    253,195      286,544      286,544      286,544      289,096      289,096
-Utilization over the L          71.58%       82.65%       82.65%       82.65%       83.32%       83.32%
-Placed cell area (mm2)          3.3657       3.8860       3.8860       3.8860       3.9173       3.9173
-Global route overflow           1298         not kept     2601         2601         1599         1599
-Routed setup, before the ECO    +0.208       -0.170       -0.439       -0.439       -0.032       -0.032
-Routed setup, after the ECO     +0.208       -0.106       +0.140       +0.134       -0.025       +0.027
-Final setup                     +0.192       -0.125       +0.082       +0.076       -0.061       +0.001
-Final hold                      +0.078       +0.029       +0.022       +0.019       +0.075       +0.078
-Router DRC                      0            0            0            0            0            0
-Scan chains                     8, 2319-2320 8            8, 2811-2812 8, 2811-2812 8, 2811-2812 8, 2811-2812
-Pin order against the frozen    same         same         same         same         same         same
-=============================== ============ ============ ============ ============ ============ ============
+=============================== ============ ============ ============ ============ ============ ============ ============
+Figure                          Run 17 (A)   B1           B2           B3           B4           B5           B6
+=============================== ============ ============ ============ ============ ============ ============ ============
+Cells placed                    253,195      286,544      286,544      286,544      289,096      289,096      289,096
+Utilization over the L          71.58%       82.65%       82.65%       82.65%       83.32%       83.32%       83.32%
+Placed cell area (mm2)          3.3657       3.8860       3.8860       3.8860       3.9173       3.9173       3.9173
+Global route overflow           1298         not kept     2601         2601         1599         1599         2523
+Routed setup, before the ECO    +0.208       -0.170       -0.439       -0.439       -0.032       -0.032       +0.089
+Routed setup, after the ECO     +0.208       -0.106       +0.140       +0.134       -0.025       +0.027       +0.153
+Final setup                     +0.192       -0.125       +0.082       +0.076       -0.061       +0.001       +0.115
+Final hold                      +0.078       +0.029       +0.022       +0.019       +0.075       +0.078       +0.092
+Router DRC                      0            0            0            0            0            0            0
+Scan chains                     8, 2319-2320 8            8, 2811-2812 8, 2811-2812 8, 2811-2812 8, 2811-2812 8, 2811-2812
+Pin order against the frozen    same         same         same         same         same         same         same
+=============================== ============ ============ ============ ============ ============ ============ ============
 
 In B2 and B3 the misses before the ECO were all on the ``out_ready`` input,
 whose budget of 3.6 ns leaves 4.4 ns for the path into the output register,
@@ -102,6 +102,13 @@ sample into the projection (+0.00 ns) and from ``zeroing`` into
 setup repair closes, and a scratch rebuild with this ECO stage gave a final DEF
 identical to run 18's.
 
+B6 is B5 with the scan stitching that keeps a synchronizer's first stage off
+the lockup latch (see the sign-off below). The new chain order changes the
+placement from the first stitch on, so B6 is a new layout from global
+placement. Its setup repair closed without the ECO's new step, and it keeps
+0.958 ns of placed slack at the trellis's phase update and 1.097 ns in
+re-tracking.
+
 The outline
 -----------
 
@@ -126,17 +133,31 @@ Sign-off of revision B
 
 The copy's ``signoff/rsse.toml`` names revision ``b`` and holds
 revision A's final DEF as ``[frozen] start`` with ``keep = ["pins",
-"pin_order", "outline"]``. ``signoff run signoff/rsse.toml --only
-frozen,placement,routing,slack,electrical -j 8`` was started on B3 in the copy.
-When this record was written it had printed:
+"pin_order", "outline"]``. Its ``lock`` check reads the reference limits
+from a folder beside the checkout, which the copy under ``build/`` does not
+have, so it reports not applicable there. Revision A's whole run compares
+the same limit files.
+
+A whole run on B3 was stopped early once the frozen and placement checks had
+passed. A whole run on B5, ``signoff run signoff/rsse.toml -j 4`` in the
+copy, failed its crossings check:
 
 .. code-block:: text
 
-   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/rsse-build/revb/so_b3
-   PASS  placement    3 of 3 items passed, 156 s
-   PASS  frozen       3 of 3 items passed, 929 s
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/rsse-build/revb/so_b5
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 436 s
+   PASS  equiv        6 of 6 items passed, 514 s
+   PASS  frozen       3 of 3 items passed, 1039 s
+   PASS  gatesim      24 of 24 items passed, 1176 s
+   FAIL  crossings    4 of 5 items passed, 1442 s
+           fail reset/rst_n: ring_rst_n to u_ring_reset_sync.u_sync.meta: stage 1 of 2 (u_ring_reset_sync.u_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0, u_ring_reset_sync.u_sync.q
 
-So revision B keeps revision A's outline, pins and pin order, as the
-sign-off judges them. Its routing, slack and electrical checks had not ended,
-and no whole sign-off of revision B has been run. Revision B is therefore not
-signed off.
+Design, size, placement, antenna and structure had passed as well. The run
+was stopped after 26 minutes, because the failure called for a new stitch
+and the run and the rebuild together would not fit in memory. The stitching
+now keeps a first stage off the lockup latch, and B6 was built with it.
+
+A whole run on B6 was started in the copy with ``-j 4`` and had not ended
+when this record was written, so no whole sign-off of revision B is
+recorded. Revision B is therefore not signed off.

@@ -45,3 +45,8 @@ equivalence proofs pass.
 Revision B was built with the same bound as run B4 (see the revision B
 record). Its frequency term sits in the stage that the bound protects, and
 B4 keeps 0.660 ns there after placement. B3 was not measured there.
+
+The whole sign-off on run 18 ended in ``SIGNOFF PASS`` with +0.117 ns of
+setup slack and +0.091 ns of hold slack over every mode and corner, against
++0.401 and +0.076 ns on run 17, and 285.3 mW against 277.9 mW (see the
+sign-off excerpts).

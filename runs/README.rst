@@ -44,10 +44,11 @@ B2    3258.72 x 2411.64          GDS, views   +0.082   0.000    +0.022 2601     
 B3    3258.72 x 2411.64          GDS, views   +0.076   0.000    +0.019 2601      0     82.7%     `13_revision_b.rst`_
 B4    3258.72 x 2411.64          GDS, views   -0.061   -0.154   +0.075 1599      0     83.3%     `13_revision_b.rst`_
 B5    3258.72 x 2411.64          GDS, views   +0.001   0.000    +0.078 1599      0     83.3%     `13_revision_b.rst`_
+B6    3258.72 x 2411.64          GDS, views   +0.115   0.000    +0.092 2523      0     83.3%     `13_revision_b.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
-B5 the routed one; from run 14 on it is the flow's final report, after
+B6 the routed one; from run 14 on it is the flow's final report, after
 the timing ECO stage. Hold is after the tree, and from run 7 on after
 routing. Overflow was not kept for runs 14, 15 and B1. T3 is a synthesis and
 bench trial at two engines, with no layout. B1 to B3 are revision B in the
@@ -59,7 +60,7 @@ RTL freeze
 
 RTL freeze is declared at commit ``e651d09`` ("Add the whole RTL of revision
 A at four engines"), the last change under ``rtl/``. Runs 13 to 18 and B1 to
-B5 were built from it (B1 to B5 with ``eco/revision_b.patch`` applied). The
+B6 were built from it (B1 to B6 with ``eco/revision_b.patch`` applied). The
 sign-off's reports on those layouts called for changes in the flow, the scan
 stitching and the constraints only, and run 18 changed a synthesis bound. The outline and the pin placement were
 frozen with run 15, and ``flow/pin_order.txt`` holds the pin order.

@@ -1,90 +1,103 @@
 Sign-off excerpts
 =================
 
-Whole run on layout run 17
+Whole run on layout run 18
 --------------------------
 
-``signoff run signoff/rsse.toml -j 4 --record`` on layout run 17, with the
-netlist of this commit's RTL, ran every check in both modes and at every
-corner, from 14:14 to 16:36. Its figures are in ``signoff.csv``. Long note
-lines are cut at 160 characters here.
+``signoff run signoff/rsse.toml -j 4 --record`` on layout run 18 at commit
+``08b06f3``, with the testbench that times the first output pair, ran every
+check in both modes and at every corner, from 21:43 to 23:00. Its figures are
+in ``signoff.csv``. Long note lines are cut at 160 characters here.
 
 .. code-block:: text
 
    signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in /var/cache/rsse-build/signoff/rsse-a
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        14 of 14 items passed, 67 s
-   PASS  size         2 of 2 items passed, 80 s
-   PASS  placement    3 of 3 items passed, 125 s
-   PASS  antenna      1 of 1 items passed, 349 s
-   PASS  structure    7 of 7 items passed, 353 s
-           note: latches that are listed: 6
-   PASS  coverage     3 of 3 items passed, 359 s
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  bench        14 of 14 items passed, 115 s
+   PASS  placement    3 of 3 items passed, 233 s
+   PASS  structure    7 of 7 items passed, 237 s
+           note: latches that are listed: 5
+   PASS  antenna      1 of 1 items passed, 248 s
+   PASS  coverage     3 of 3 items passed, 333 s
            note: 31 points in constant functions, or in code that constants switch off, are not counted
-   PASS  grid         7 of 7 items passed, 487 s
-   PASS  equiv        6 of 6 items passed, 760 s
-           note: compared only with scan_en = 0, test_mode = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   PASS  macros       11 of 11 items passed, 1883 s
-   PASS  crossings    5 of 5 items passed, 1996 s
+   PASS  grid         7 of 7 items passed, 334 s
+   PASS  crossings    5 of 5 items passed, 450 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  electrical   19 of 19 items passed, 2242 s
-   PASS  parasitics   3 of 3 items passed, 2246 s
-   PASS  slack        39 of 39 items passed, 2250 s
-   PASS  corners      12 of 12 items passed, 2251 s
+   PASS  equiv        6 of 6 items passed, 589 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  parasitics   3 of 3 items passed, 1437 s
+   PASS  electrical   19 of 19 items passed, 1441 s
+   PASS  slack        39 of 39 items passed, 1461 s
+   PASS  corners      12 of 12 items passed, 1474 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  power        4 of 4 items passed, 3941 s
+   PASS  macros       11 of 11 items passed, 1528 s
+   PASS  power        4 of 4 items passed, 1695 s
            note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  exceptions   3 of 3 items passed, 4863 s
-   PASS  constrained  19 of 19 items passed, 4863 s
+   PASS  lvs          11 of 11 items passed, 2936 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  exceptions   3 of 3 items passed, 3083 s
+   PASS  constrained  19 of 19 items passed, 3083 s
            note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
-   PASS  clocks       16 of 16 items passed, 4864 s
-   PASS  sdc          21 of 21 items passed, 4864 s
-   PASS  drc          3 of 3 items passed, 5096 s
+   PASS  clocks       16 of 16 items passed, 3083 s
+   PASS  sdc          21 of 21 items passed, 3083 s
+   PASS  gatesim      20 of 20 items passed, 3122 s
+   PASS  ir           2 of 2 items passed, 3302 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  drc          3 of 3 items passed, 3983 s
            note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
-   PASS  lvs          11 of 11 items passed, 5591 s
-           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
-   PASS  gatesim      20 of 20 items passed, 6159 s
-   PASS  routing      6 of 6 items passed, 6394 s
+   PASS  routing      6 of 6 items passed, 4107 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-   PASS  ir           2 of 2 items passed, 6537 s
-           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
-   PASS  mutants      2 of 2 items passed, 6633 s
+   PASS  mutants      2 of 2 items passed, 4210 s
            note: survivor 2 (all): rtl/rsse_engine.sv:200: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
-           note: survivor 93 (control): rtl/rsse_engine.sv:463: 'assign engine_busy = |waiting || survivor_used[0] != 2'd0 || survivor_used[1] != 2'd0' stuck at 1 
            note: survivor 94 (control): rtl/rsse_trellis.sv:239: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
-   PASS  rtl          7 of 7 items passed, 8465 s
+   PASS  rtl          7 of 7 items passed, 4778 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-           note: not a full proof: 4088 of 60617 compare points rest on 20000 random cycles (g_engine[0].u_engine.u_traceback.rr_isi_i[0], g_engine[0].u_engine.u_t
+           note: not a full proof: 4047 of 60580 compare points rest on 20000 random cycles (g_engine[0].u_engine.u_traceback.rr_isi_i[0], g_engine[0].u_engine.u_t
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
            note: the design's goal.claimed (2000) is not judged; this run gives 2000
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_startup_label_errors=4 synth_cells=2.4111e+05 die_area_um2=7.8589e+06 cor
+   figures: bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_startup_label_errors=4 synth_cells=2.4169e+05 die_area_um2=7.8589e+06 cor
    SIGNOFF PASS rsse-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The run leaves out the kit's extra DRC rules (``[decks] extra_rules =
-false``), as a release of over 10,000 cells does, and the density rules. Two
-earlier whole runs, on runs 16 and 17 at the default core count, were stopped
-by the machine running out of memory (48 GB) while DRC, LVS and the IR check
-ran side by side, so the whole run is made with ``-j 4``. The run on layout
-16 had failed its electrical check before it stopped, which run 17 fixed (see
-``12_eco_stage.rst``).
+false``), as a release of over 10,000 cells does, and the density rules. It
+is made with ``-j 4``, because two earlier whole runs at the default core
+count, on runs 16 and 17, were stopped by the machine running out of memory
+(48 GB) while DRC, LVS and the IR check ran side by side. A first whole run
+on run 18, at commit ``f1ccdc7`` while the testbench change was being made,
+also ended in ``SIGNOFF PASS`` with the same layout figures, and its mutant
+check still left the clock gate mutant, which the testbench then did not
+time.
 
 The verdict covers only what the command judges. Utilization, the planned
-size, the start-up acquisition case and the phase-update margin are targets
-of the specification that it does not measure, and they stay open in
-``signoff/pending``.
+size and the start-up acquisition case are targets of the specification that
+it does not measure, and they stay open in ``signoff/pending``.
+
+Whole run on layout run 17
+--------------------------
+
+The same whole run on layout run 17 (synthesis bound of 6.8 ns at the phase
+update) ended as below. It ran from 14:14 to 16:36.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 2250 s
+   PASS  power        4 of 4 items passed, 3941 s
+   figures: bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_startup_label_errors=4 synth_cells=2.4111e+05 die_area_um2=7.8589e+06 cor
+   SIGNOFF PASS rsse-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Earlier runs on layout run 13
 -----------------------------
