@@ -158,6 +158,30 @@ was stopped after 26 minutes, because the failure called for a new stitch
 and the run and the rebuild together would not fit in memory. The stitching
 now keeps a first stage off the lockup latch, and B6 was built with it.
 
-A whole run on B6 was started in the copy with ``-j 4`` and had not ended
-when this record was written, so no whole sign-off of revision B is
-recorded. Revision B is therefore not signed off.
+A whole run on B6 passed crossings and frozen, and the slack check over
+every mode and corner, but failed its electrical check on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 1289 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst load_slew152855/A 2.697 ns (at most 2.507)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst load_slew152855/A 2.697 ns (at most 2.507)
+
+The pin is the end of a net between two slew buffers of the flow's repair,
+placed 0.14 mm apart in x and 0.74 mm in y on either side of the middle SRAM
+rows. The router took the net west along the top of those rows to the west
+column, down past them and back east, about 3.4 mm of wire. The flow's own
+extraction after the ECO reports no slew violation on it, and the ECO's slew
+margin of 20% did not cover the difference. A fix must either keep such a
+net off the detour or repair slew with a margin that covers the sign-off's
+extraction. Both change the ECO stage for revision A too and call for its
+sign-off again, so neither was tried here. Revision B is therefore not
+signed off, and the miss is listed in ``signoff/pending``.
+
+Every other check of that run that had ended when this record was written
+passed: design, size, bench (16 of 16), placement, structure, antenna,
+coverage, grid, crossings, equiv, frozen, parasitics, slack (39 of 39),
+corners, gatesim (24 of 24), macros, drc (main rules), mutants (the same two
+survivors as revision A's), lvs, constrained, exceptions, clocks, sdc,
+power, rtl and ir. The lock check is not applicable in the copy, as said
+above, and the routing check had not ended.
