@@ -1,7 +1,9 @@
 # Sequence estimator, both revisions: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 220000
+# Planned size: revision A's synthesis at four engines, which corrects the
+# first estimate of about 110,000 cells
+cells = 240000
 
 [limits]
 ir_drop_pct = 3
@@ -83,3 +85,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 2000
+
+# Frozen outline: the L of 6.996 mm2 (within 7 mm2) in its
+# 3258.72 x 2411.64 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 7858860
