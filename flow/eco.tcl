@@ -8,11 +8,22 @@ set eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $eco_dir
 
 # Extract the routed wires and read them back
+# Sign-off times the slow corner with the extracted capacitance scaled by 1.12
+# and the fast corner by 0.88, through the SPEF's capacitance unit. The same
+# scaling is read here, because a net that passes at nominal capacitance can
+# still break a slew limit at sign-off.
 proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set corner_spef [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $corner_spef
+    if {[catch {exec grep -qx "\\*C_UNIT $scale PF" $corner_spef}]} {
+      utl::error FLW 941 "eco: no capacitance unit of 1 PF to scale in $spef"
+    }
+    read_spef -corner $corner $corner_spef
+  }
 }
 
 # Report the timing that the ECO starts from
@@ -25,9 +36,55 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
   -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_before_paths.rpt
 
 # Note every cell and where it stands
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+proc note_cells {} {
+  array unset ::cells_before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::cells_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
+
+# Route again every net that touches a new, resized or moved cell
+proc route_changed {round} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[info exists ::cells_before($name)] && $::cells_before($name) eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again in round $round"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_$round.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  if {![design_is_routed]} {
+    utl::error FLW 940 "eco: nets are left unrouted"
+  }
+
+  # Fill the rows again and connect the new cells' supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# Count slew and capacitance misses at both corners
+proc limit_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+note_cells
 
 # Repair setup and hold on the extracted wires
 # Resized and added cells get estimated wires until they are routed again,
@@ -78,44 +135,29 @@ if {$removed_delay_cells && [sta::worst_slack -max] < 0} {
 detailed_placement
 check_placement -verbose
 
-# Free the wires of every net that touches a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+route_changed 1
+extract_routed $eco_dir/after.spef
 
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-if {![design_is_routed]} {
-  utl::error FLW 940 "eco: nets are left unrouted"
+# Repair the limits again where the routed wires still break them
+# A net that the router takes round an SRAM strip can come out far longer
+# than its global route, and run B6 failed sign-off's slew limit on such a
+# net. Each round repairs on the new extraction and routes the changed nets
+# again, up to three rounds.
+set round 1
+while {[limit_misses] > 0 && $round < 4} {
+  incr round
+  puts "eco: [limit_misses] slew and capacitance misses after routing, repair round $round"
+  report_check_types -max_slew -max_capacitance -violators
+  note_cells
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  detailed_placement
+  route_changed $round
+  extract_routed $eco_dir/after.spef
 }
-
-# Fill the rows again and connect the new cells' supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 # Report the timing that the ECO leaves
-extract_routed $eco_dir/after.spef
 puts "eco: after repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
