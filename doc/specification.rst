@@ -14,6 +14,16 @@ The block is built in IHP SG13G2 at 125 MHz as one flat level named ``rsse``
 with 18 two-port SRAMs. Revision A ships for GEO links. Revision B adds a
 second-order phase loop and is built in revision A's outline, pins and layers.
 
+The planned size is the trial synthesis at four engines: about 241,000 cells
+for revision A and about 274,000 for revision B, in the sign-off's count
+(Run records, Trial synthesis). It replaces the first estimate of about
+110,000 cells, and the limits' planned size is 240,000 cells. The block stays
+one flat level. A hardened engine partition above 130,000 cells was planned
+only because a larger level was not expected to fit the sign-off on this
+machine, and the whole sign-off of the flat level ran to its end at four
+parallel jobs (run 18). Four engines are kept, because two reach only 1020 of
+the 2000 symbols per 1000 cycles (trial T3).
+
 The ports, the ring fields and what can be observed at them are given in
 *Interface*. This document defines the function exactly, so that the
 reference model and the RTL agree bit for bit, and derives the sizes, the
@@ -314,7 +324,11 @@ Port use:
 
 * Input buffer: port A is written by the distributor, port B is read by the
   trellis. A region is written only while no block uses it, so the ports never
-  meet on one address.
+  meet on one address. Port B is read only for an occupied trellis slot, which
+  holds a block from the start of its forward pass to its step 191. Step k of
+  the block in region r reads word 96r + floor(k/2) of the bank of k's parity,
+  which the distributor wrote for that step. A word is therefore never read
+  before it is written, nor twice for one write.
 * Survivor memory: port A is written by the trellis in cycles of one parity and
   read by re-tracking in the other. Port B is read by the traceback and written
   back. A block's region is re-tracked only after its traceback has ended.

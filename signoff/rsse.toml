@@ -60,3 +60,12 @@ reason = "the ring holds these fields while its request is high, and the core lo
 # over 10,000 cells does. The main rules run in full.
 [decks]
 extra_rules = false
+
+# The block's share of the IR budget
+# The chip's grid takes 1% of the specification's 3% per rail, so the block
+# is held to the 2% that the floorplan and integration documents give it.
+# The command refuses a second ir_drop_pct under [limits] once the locked
+# file sets one, so the share is a goal on the worst rail's drop.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2
