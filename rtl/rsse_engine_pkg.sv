@@ -18,7 +18,9 @@ package rsse_engine_pkg;
   localparam logic [1:0] CODE_MID = 2'd2;
   localparam logic [1:0] CODE_SHORT = 2'd3;
 
-  localparam logic [7:0] SINE_QUARTER [0:64] = '{
+  // Sine of the first quarter, steps 0 to 63 of 256. Step 64 (128) is given
+  // apart, so that every index of the table names an entry.
+  localparam logic [7:0] SINE_QUARTER [64] = '{
     8'd0,   8'd3,   8'd6,   8'd9,   8'd13,  8'd16,  8'd19,  8'd22,
     8'd25,  8'd28,  8'd31,  8'd34,  8'd37,  8'd40,  8'd43,  8'd46,
     8'd49,  8'd52,  8'd55,  8'd58,  8'd60,  8'd63,  8'd66,  8'd68,
@@ -26,15 +28,16 @@ package rsse_engine_pkg;
     8'd91,  8'd93,  8'd95,  8'd97,  8'd99,  8'd101, 8'd103, 8'd105,
     8'd106, 8'd108, 8'd110, 8'd111, 8'd113, 8'd114, 8'd116, 8'd117,
     8'd118, 8'd119, 8'd121, 8'd122, 8'd122, 8'd123, 8'd124, 8'd125,
-    8'd126, 8'd126, 8'd127, 8'd127, 8'd127, 8'd128, 8'd128, 8'd128,
-    8'd128
+    8'd126, 8'd126, 8'd127, 8'd127, 8'd127, 8'd128, 8'd128, 8'd128
   };
+
+  localparam logic [7:0] SINE_PEAK = 8'd128;
 
   // Fold a seven-bit phase index onto the quarter table
   function automatic logic [7:0] sine_magnitude(input logic [6:0] index);
     logic [6:0] folded;
     folded = index[6] ? 7'd64 - {1'b0, index[5:0]} : {1'b0, index[5:0]};
-    return SINE_QUARTER[folded];
+    return folded[6] ? SINE_PEAK : SINE_QUARTER[folded[5:0]];
   endfunction
 
   function automatic logic [7:0] cosine_magnitude(input logic [6:0] index);
