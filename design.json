@@ -71,6 +71,7 @@
       "+test=outstall",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=turns",
       "+test=ring_load",
       "+test=startup",
       "+test=copy_races",

@@ -8,7 +8,8 @@ REVB_RUNS = $(BENCH_RUNS) $(REVB_CASES)
 
 # The copy's Makefile includes this file, so eco/ is copied as well. The
 # copy builds into build/revb/build, which outlives a new copy, and its stages
-# run again only where their inputs' content changed.
+# run again only where their inputs' content changed. Its runs/ starts empty
+# and takes revision B's sign-off figures.
 REVB_COPIED := rtl model tests tb tools constraints flow scripts signoff doc eco Makefile design.json
 
 .PHONY: revb-source revb-cases revb-bench FORCE
@@ -28,6 +29,7 @@ $(REVB_SOURCE)/.patched: $(REVB_DIR)/source.sum
 	mkdir -p $(REVB_SOURCE) $(REVB_DIR)/build
 	cp -a $(REVB_COPIED) $(REVB_SOURCE)/
 	ln -s ../build $(REVB_SOURCE)/build
+	mkdir -p $(REVB_SOURCE)/runs
 	patch -d $(REVB_SOURCE) -p1 --no-backup-if-mismatch --forward --batch --fuzz=0 -i $(CURDIR)/$(REVB_PATCH) \
 	  > $(REVB_DIR)/patch.log 2>&1; status=$$?; cat $(REVB_DIR)/patch.log; \
 	  test $$status = 0 || { echo "revb-source: $(REVB_PATCH) does not apply cleanly"; exit 1; }

@@ -21,6 +21,8 @@ module rsse_tb;
   bit ring_locked = 1'b0;
   string test = "";
   int seed = 1;
+  bit stream_print = 1'b0;
+  int gain_override = -1;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -375,6 +377,8 @@ module rsse_tb;
           label_errors++;
       end
     end
+    if (stream_print)
+      $display("stream: %h %h %h %h %h %h", out_point0, out_i0, out_q0, out_point1, out_i1, out_q1);
     out_count++;
     if (out_count % 2048 == 0)
       note($sformatf("%0d output pairs, %0d input pairs", out_count, in_next));
@@ -559,8 +563,15 @@ module rsse_tb;
 
   // Ring transactions
   function automatic void queue_fields(logic [127:0] fields, logic [7:0] load_data);
+    logic [127:0] written;
+    written = fields;
+
+    // Write another FREQ_GAIN where +freq_gain asks for one, to make a
+    // revision comparison fail on purpose
+    if (gain_override >= 0)
+      written[119:112] = 8'(gain_override);
     for (int p = 15; p >= 0; p--)
-      ring_queue.push_back({1'b0, fields[8*p +: 8]});
+      ring_queue.push_back({1'b0, written[8*p +: 8]});
     ring_queue.push_back({1'b1, load_data});
   endfunction
 
@@ -885,6 +896,30 @@ module rsse_tb;
     finish_stream();
   endtask
 
+  // The output stall makes blocks 56 and later wait for their survivor
+  // regions, so that each starts as soon as its region and its stored phase
+  // allow, while the stored turns differ from those 32 blocks before.
+  task automatic run_turns();
+    load_case("turns");
+    if (!truth_check)
+      fail("case turns has no transmitted symbols to check against");
+    cycle_limit = case_pairs * 4 + 40000;
+    bring_up(load_fields(0));
+    stream_loads();
+    while (in_next < (128 * 44 - 32) / 2)
+      @(posedge clk);
+    out_hold = 1'b1;
+    note("out_ready held low from block 44's first symbol");
+    wait_cycles(3000);
+    out_hold = 1'b0;
+    note($sformatf("out_ready released after %0d input pairs", in_next));
+    finish_stream();
+    $display("FIGURE turns_label_errors %0d", label_errors);
+    if (label_errors > case_allowed)
+      fail($sformatf("%0d label errors against the transmitted symbols, at most %0d allowed", label_errors, case_allowed));
+    note($sformatf("%0d label errors against the transmitted symbols, at most %0d allowed", label_errors, case_allowed));
+  endtask
+
   task automatic run_startup();
     load_case("startup");
     cycle_limit = case_pairs * 4 + 40000;
@@ -989,6 +1024,8 @@ module rsse_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("freq_gain=%d", gain_override));
+    stream_print = $test$plusargs("stream");
     in_draws = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b) | 32'h1;
     out_draws = 32'h7f4a_7c15 ^ (32'(seed) * 32'hc2b2_ae35) | 32'h1;
     ring_draws = 32'h2545_f491 ^ (32'(seed) * 32'h27d4_eb2f) | 32'h1;
@@ -1022,12 +1059,15 @@ module rsse_tb;
     join_none
     note($sformatf("test %s, seed %0d, clk %.3f ns, ring_clk %.3f ns at %.1f ns", test, seed, clk_period,
                    ring_period, ring_phase));
+    if (gain_override >= 0)
+      note($sformatf("every ring load writes FREQ_GAIN %0d (+freq_gain)", gain_override));
     case (test)
       "workload": run_workload();
       "stalls": run_stalls();
       "outstall": run_outstall();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "turns": run_turns();
       "ring_load": run_ring_load();
       "startup": run_startup();
       "loop_gain": run_loop_gain();

@@ -210,6 +210,23 @@ CASES = {
         "carrier_deg": -70.0, "frequency_hz": -2000.0, "start_offset_deg": 3.0,
         "channels": [{"channel": CHANNEL_B, "start": 0, "block": 0, "phase_gain": 231}],
     },
+    # Loads move the initial phase by quarter turns in a chosen order, so that
+    # the first 24 blocks take turns 0 to 3 and every later block turn 0. An
+    # engine's stored turns then differ from those of the blocks 32 later.
+    "turns": {
+        "seed": 17, "blocks": 80, "scale": 96, "ring_ratio": 95, "snr_db": 22.0,
+        "carrier_deg": 60.0, "frequency_hz": 1000.0, "start_offset_deg": -3.0,
+        "channels": [
+            {"channel": CHANNEL_A, "start": 0, "block": 0, "phase_gain": 240},
+            {"channel": CHANNEL_A, "start": 128 * 2 - 32, "block": 2, "phase_gain": 240, "initial_turn": 1},
+            {"channel": CHANNEL_A, "start": 128 * 5 - 32, "block": 5, "phase_gain": 240, "initial_turn": 2},
+            {"channel": CHANNEL_A, "start": 128 * 9 - 32, "block": 9, "phase_gain": 240, "initial_turn": 3},
+            {"channel": CHANNEL_A, "start": 128 * 13 - 32, "block": 13, "phase_gain": 240, "initial_turn": 1},
+            {"channel": CHANNEL_A, "start": 128 * 18 - 32, "block": 18, "phase_gain": 240, "initial_turn": 3},
+            {"channel": CHANNEL_A, "start": 128 * 21 - 32, "block": 21, "phase_gain": 240, "initial_turn": 2},
+        ],
+        "allowed_errors": 16,
+    },
     # The start-up condition of the plan's review: the carrier 40 degrees from
     # the initial phase and a 3 kHz residual. It lies outside the loop's
     # pull-in range and is kept as a known miss.
@@ -234,6 +251,8 @@ def main():
         print("%s: delay %d, %d clipped inputs, %d label errors in %d symbols (SER %.2e), %.1f s" % (
             name, case["delay"], case["clipped"], case["errors"], symbols, case["errors"] / symbols,
             time.time() - start), flush=True)
+        changes = [(n, t) for n, t in enumerate(case["turns"]) if n == 0 or t != case["turns"][n - 1]]
+        print("%s: turn from block: %s" % (name, ", ".join("%d from %d" % (t, n) for n, t in changes)), flush=True)
         for block, fields in case["loads"]:
             print("%s: load at block %d: %s" % (name, block, " ".join(
                 "%s=%d" % (n, model.to_signed8(v) if p < model.SIGNED_FIELDS else v)
