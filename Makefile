@@ -184,6 +184,37 @@ check-pins: $(VIEWS)/rsse.lef
 	diff <(grep -v '^#' flow/pin_order.txt) <(grep -v '^#' $(VIEWS)/rsse.pin_order) \
 	  && echo "check-pins: $(VIEWS)/rsse.pin_order matches flow/pin_order.txt"
 
+# Hand-off of both revisions
+# Each revision's folder gets the GDS, the abstract, the timing models, both
+# netlists, the parasitics, both modes' constraints, the frozen pin order, a
+# scan chain description and a manifest. It reads finished builds and builds
+# nothing. Revision B's files are taken from its copy and that copy's build,
+# so this runs from the top only. The outline is the frozen die and its
+# northeast notch, in um.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_OUTLINE_UM := 3258.72 2411.64 696.00 1239.84
+HANDOFF_BUILD_a := build
+HANDOFF_BUILD_b := $(REVB_DIR)/build
+HANDOFF_TREE_a :=
+HANDOFF_TREE_b := $(REVB_SOURCE)/
+HANDOFF_MAKE_a := make
+HANDOFF_MAKE_b := make -C $(REVB_SOURCE)
+HANDOFF_SDC_a := committed
+HANDOFF_SDC_b := make revb-source
+handoff_path = $(patsubst build/%,$(HANDOFF_BUILD_$(1))/%,$(2))
+
+.PHONY: handoff handoff-a handoff-b
+handoff: handoff-a handoff-b
+
+handoff-a handoff-b: handoff-%:
+	python3 scripts/handoff.py --revision $(subst a,A,$(subst b,B,$*)) --folder $(HANDOFF_DIR)/revision_$* \
+	  --make "$(HANDOFF_MAKE_$*)" --constraints-source "$(HANDOFF_SDC_$*)" \
+	  --gds $(call handoff_path,$*,$(FINAL)/rsse.gds) --final-netlist $(call handoff_path,$*,$(FINAL)/rsse.v) \
+	  --views $(call handoff_path,$*,$(VIEWS)) --synth $(call handoff_path,$*,$(SYNTH_DIR)/rsse.v) \
+	  --layout-synth $(call handoff_path,$*,$(RESULTS)/1_2_yosys.v) \
+	  --scan-report $(call handoff_path,$*,$(REPORTS)/scan_chains.txt) \
+	  --constraints $(HANDOFF_TREE_$*)constraints --pin-order flow/pin_order.txt --outline $(HANDOFF_OUTLINE_UM)
+
 # Supply feed points for sign-off
 # Sign-off feeds each rail where the chip's assumed TopMetal2 straps cross the
 # block's TopMetal1 straps. The list is committed and made again from the
@@ -236,3 +267,12 @@ ci:
 
 placed-def-path:
 	@echo $(OUTPUTS)placed.def
+
+# Sign-off of both revisions
+# It starts from an empty build/ and builds, checks and signs off revision A
+# and revision B's copy. The steps and their pass rules are in
+# scripts/signoff.sh, and the logs go to build/signoff-run/.
+.PHONY: signoff
+
+signoff:
+	scripts/signoff.sh

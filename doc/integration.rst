@@ -2,39 +2,162 @@ Integration notes
 =================
 
 The block is one flat hard macro, ``rsse``, with two clocks, 18 SRAMs inside
-and its supply pins on TopMetal1. This page lists what the chip must provide
-and what it receives. The function and the ports are given in
-*Sequence estimator specification* and *Interface*, and the outline in
-*Floorplan*.
+and its supply pins on TopMetal1. It is delivered in two revisions built from
+the same outline and pins. Revision A has a first-order phase loop in every
+survivor and ships for GEO links. Revision B adds a frequency integrator to
+each loop. This page lists what the chip must provide and what it receives.
+The function and the ports are given in *Sequence estimator specification*
+and *Interface*, and the outline in *Floorplan*.
 
-Hand-off views
+Revisions
+---------
+
+================================ ====================================== ======================================
+Item                             Revision A                             Revision B
+================================ ====================================== ======================================
+Outline, pins and layers         frozen at RTL freeze                   identical to revision A
+Phase loop                       first order                            second order, gain in ``FREQ_GAIN``
+Timing models                    its own ``rsse_*.lib``                 its own ``rsse_*.lib``
+Power, sustained workload        285.3 mW (whole sign-off, run 18)      307.7 mW (whole sign-off, run B6)
+Scan chains                      8, of 2319 or 2320 registers           8, of 2811 or 2812 registers
+Sign-off                         ``SIGNOFF PASS`` on layout run 18      not signed off, see ``signoff/pending``
+================================ ====================================== ======================================
+
+The pins and the outline are the same in both revisions. Both layouts are
+made by the same scripts in the frozen outline, and each layout's pin order
+must equal ``flow/pin_order.txt``, which ``make handoff`` checks. The pin
+shapes and layers of the two abstracts are identical. Only the antenna
+figures in their pin sections differ, so run the chip's antenna check with
+the abstract of the revision that you place. Revision B's sign-off also holds
+its die, core, pins and pin order to revision A's final layout.
+
+The timing models and the power differ, because revision B has about 12% more
+cells and its own placement, tree and routing. Take the arcs of each
+revision from the Liberty in its own hand-off folder, never from the other
+one. The sign-off figures of each run are kept in ``runs/``: the figures of
+a whole sign-off (``setup_slack_ns``, ``hold_slack_ns``, ``power_mw`` and
+more) in ``runs/signoff.csv``, one row per figure under the name ``rsse-a``
+or ``rsse-b``, and the report's lines in ``runs/signoff_excerpts.rst``.
+Revision B's runs are described in ``runs/13_revision_b.rst``. The two power
+figures above come from the whole sign-off on layout run 18 and on layout
+run B6, with the activity of the sustained workload and without glitch
+power. Run B6's figures are not yet in ``runs/signoff.csv``, and the figures
+that count for the release are those of the release sign-off recorded there.
+
+Frequency gain
 --------------
 
-``make views`` writes the views into ``build/layout/views/``:
+Revision B's second-order gain is the ring field ``FREQ_GAIN``. The field
+exists in both revisions, in the same place:
 
-==================== ==================================================================
-File                 Contents
-==================== ==================================================================
-``rsse.lef``         abstract, with the L as its OVERLAP outline, signal pins on Metal2 and Metal3, supply pins on TopMetal1
-``rsse_slow.lib``    timing model at slow, 1.08 V, 125 C
-``rsse_typ.lib``     timing model at typical, 1.20 V, 25 C
-``rsse_fast.lib``    timing model at fast, 1.32 V, -40 C (SRAMs at their -55 C view)
-``rsse.v``           routed netlist
-``rsse.spef``        extracted parasitics
-``rsse.sdc``         the functional constraints as the flow last read them
-==================== ==================================================================
+========== ============= ======================== =========== ==========================================
+Position   Field         Format                   Reset value Use
+========== ============= ======================== =========== ==========================================
+14         ``FREQ_GAIN`` u8, bits 7:0 of the byte 0           revision A: kept in the chain and read back
+                                                              only; revision B: gain of the frequency
+                                                              integrator
+========== ============= ======================== =========== ==========================================
 
-``make gds`` writes ``build/layout/final/rsse.gds``. The pin order is set by
-``flow/pins.tcl`` and frozen in ``flow/pin_order.txt``, which
-``scripts/pin_order.py`` wrote from revision A's final DEF at RTL freeze.
-Each line of that file after its two comment lines is one pin:
+Position 14 is the second of the 16 data beats of a ring write, because the
+byte for position 15 goes first, and it lands in bits 119:112 of the 128 bits
+of fields that the core copies. Like every field it takes effect at the
+first block that starts after the copy (*Interface*, Field copy and the
+block at which a load takes effect).
+
+With ``FREQ_GAIN`` at 0, revision B's output equals revision A's bit for bit,
+so you can ship revision B in a GEO payload and keep revision A's behaviour.
+For a drifting carrier, set it near ``PHASE_GAIN`` / 12 (20 at a
+``PHASE_GAIN`` of 240). Higher gains make the loop ring, and near twice that
+value it diverges (*Sequence estimator specification*, Revision B, Frequency
+gain).
+
+Requirement on the block upstream
+---------------------------------
+
+Revision A's first-order loop pulls in only from about 10 degrees, because
+the outer ring of 16APSK repeats every 30 degrees and the loop has false
+locks there. The carrier correction ahead of the block must therefore meet
+these limits at the block's input:
+
+========================== ============================================== ================================
+Quantity                   Limit                                          When
+========================== ============================================== ================================
+Carrier phase              within about 10 degrees of ``INITIAL_PHASE``,  the first 24 blocks after every
+                           or of it plus a multiple of 90 degrees         core reset
+Residual carrier frequency within 2 kHz                                   always
+========================== ============================================== ================================
+
+``INITIAL_PHASE`` is in 1/256 of a turn, so 10 degrees is about 7 of its
+units. The pull-in is derived in *Sequence estimator specification*, Phase
+alignment, and the frequency limit in the same document's Schedule section.
+A block starts from the phase of the block 24 earlier on the same engine,
+3072 symbols (12 us) before, and at 2 kHz the carrier turns 9 degrees in
+that time. A start 40 degrees from the carrier with a 3 kHz residual locks
+30 degrees off, which no quarter-turn correction repairs, and this case is
+listed as ``acquisition`` in ``signoff/pending``. Revision B starts its first
+24 blocks with no frequency, so the same limits hold for it at start-up.
+Once its chains run it follows a drifting carrier, as the specification
+describes.
+
+Hand-off folder
+---------------
+
+``make handoff``, run from the project root, writes one folder per revision
+into ``build/handoff/`` (``revision_a`` and ``revision_b``). Set
+``HANDOFF_DIR`` to write them elsewhere. It builds nothing. It reads revision
+A's finished build (``make gds views``) and revision B's, which is built in
+its patched copy (``make revb-source``, then ``make -C build/revb/src gds
+views``), and takes revision B's constraints from that copy.
+
+========================= ================================================================ ===========================================
+File                      Contents                                                         Made by
+========================= ================================================================ ===========================================
+``rsse.gds``              the final layout, with metal fill on every layer but TopMetal2   ``make gds``
+``rsse.lef``              abstract: the L as its OVERLAP outline, signal pins on Metal2    ``make views`` (``flow/views.tcl``)
+                          and Metal3, supply pins on TopMetal1, obstructions cut to the L
+``rsse_slow.lib``         timing model at slow, 1.08 V, 125 C                              ``make views``
+``rsse_typ.lib``          timing model at typical, 1.20 V, 25 C                            ``make views``
+``rsse_fast.lib``         timing model at fast, 1.32 V, -40 C (SRAMs at their -55 C view)  ``make views``
+``rsse.v``                final netlist, with the scan chains                              ``make views``, a copy of the final netlist
+``rsse_synth.v``          synthesized netlist that the layout read, before scan stitching  ``make synth``
+``rsse.spef``             parasitics extracted from the final layout                       ``make views``
+``rsse_func.sdc``         functional mode constraints, as signed off                       ``constraints/func.sdc``
+``rsse_shift.sdc``        scan shift constraints, as signed off                            ``constraints/shift.sdc``
+``rsse.pin_order``        the frozen pin order                                             ``flow/pin_order.txt``
+``rsse_scan_chains.txt``  scan chain description                                           ``scripts/scan_description.py``
+``MANIFEST.csv``          every file above with its size, SHA-256, source and command      ``scripts/handoff.py``
+========================= ================================================================ ===========================================
+
+Before it copies anything, the target checks that every input exists and is
+not empty, that the layout's pin order equals the frozen one, that the
+abstract's OVERLAP boxes cover exactly the frozen L (a die of 3258.72 x
+2411.64 um less a notch of 696.00 x 1239.84 um) and that no pin or
+obstruction reaches into the notch, that each Liberty file names its corner,
+that the views' netlist equals the final netlist, and that the synthesized
+netlist is the one that the layout read. The scan chain description then
+traces every chain through the final netlist. If any check fails, the target
+stops and copies nothing. A folder is filled under the name
+``revision_X.partial`` and renamed only when it is complete, which is why
+the manifest's command for the scan chain description names that folder.
+You can verify a copy against the manifest with ``sha256sum``.
+
+The constraints source the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock
+arrival at the block's registers. At chip level, provide that helper or
+replace the two lines that set ``core`` and ``ring`` with your own clock
+reference. The timing models were written from ``constraints/func.sdc``
+without its driving cells, because the chip adds its own. The flow's own
+``views/rsse.sdc`` is not handed over, because it leaves ``scan_en`` free
+for the flow's hold repair.
+
+The pin order file has two comment lines and then one pin per line:
 
 ============ ==================================================================
 Column       Meaning
 ============ ==================================================================
 ``edge``     the outline edge that holds the pin: ``west``, ``south``,
              ``east``, ``north``, or the notch's ``notch_west`` and
-             ``notch_south``; revision A's 120 pins use ``west`` (36),
+             ``notch_south``; the 120 pins use ``west`` (36),
              ``south`` (42), ``notch_west`` (21) and ``notch_south`` (21)
 ``index``    the pin's place along that edge, from 0, counted from the edge's
              lower or left end
@@ -44,22 +167,62 @@ Column       Meaning
 ``y_um``
 ============ ==================================================================
 
-``make check-pins`` writes the same list from a new layout into the views
-folder and compares it with the frozen file line by line, so a layout that
-moves, renames or re-layers a pin fails. Revision B's layout keeps this order.
+The pin order is set by ``flow/pins.tcl`` and was written from revision A's
+final DEF at RTL freeze by ``scripts/pin_order.py``. ``make check-pins``
+writes the same list from a new layout into its views folder and compares
+it with the frozen file line by line, so a layout that moves, renames or
+re-layers a pin fails.
+
+Scan chains
+-----------
+
+Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, all on the south
+edge. Shift with ``test_mode`` and ``scan_en`` at 1, both resets inactive,
+and the same tester clock of 40 ns on ``clk`` and ``ring_clk``. Every pin
+has 16 ns of that period outside the block. Where a chain passes from
+``ring_clk`` registers to ``clk`` registers, a lockup latch (``scan_lockup_c``)
+stands between them, and it adds no clock to the chain's length.
+
+``rsse_scan_chains.txt`` begins with comment lines that give, for each
+chain, its scan pins, its length, whether it inverts, and its clock domains
+and lockup latches in shift order, and then the position of every scan pin.
+Every other line is one register or latch:
+
+============ ==================================================================
+Column       Meaning
+============ ==================================================================
+``chain``    0 to 7
+``position`` 0 for the register next to ``scan_in``, up to the length less 1
+             for the one that drives ``scan_out``; ``lockup`` for a latch
+``instance`` the instance name in the final netlist, without the escape that
+             Verilog puts before a name with brackets
+``cell``     the library cell
+``clock``    the clock pin that the register's clock comes from; for a latch,
+             the clock whose low phase opens it
+============ ==================================================================
+
+The chains are stitched by location after the first global placement, so
+their order differs between the revisions and changes with every layout.
+Always take the description from the same folder as the netlist. The script
+checks the stitch report against the final netlist link by link, through the
+buffers and delay cells that the layout added, and stops if ``scan_out`` is
+not driven by the chain's last register, if a register runs on another clock
+than the report gives, or if a scan register belongs to no chain. The
+project's own scan check shifts every chain of the final netlist in
+simulation (``make scan-shift``). Capture has not been simulated.
 
 Placement in the chip
 ---------------------
 
 The bounding box is 3258.72 x 2411.64 um. The notch at the northeast corner,
 696.00 x 1239.84 um, is free for the demapper: no cell, wire or pin of the
-block lies in it. Signal pins on the west edge and the notch's west edge are on Metal3,
-those on the south edge and the notch's south edge on Metal2.
+block lies in it. Signal pins on the west edge and the notch's west edge are
+on Metal3, those on the south edge and the notch's south edge on Metal2.
 
 TopMetal2 belongs to the chip. The block's TopMetal1 straps must be fed from
 the chip's TopMetal2 grid at their crossings. The IR budget of 3% per rail
 is shared out as 2% for the block, fed at the assumed TopMetal2 straps given
-in *Floorplan*, and 1% for the chip's grid above it.
+in *Floorplan* (Power grid), and 1% for the chip's grid above it.
 
 Clocks and resets
 -----------------
@@ -88,9 +251,10 @@ through the chain, as *Interface* (Register ring) describes.
 Known limits
 ------------
 
-* The block is not signed off. Its open items are listed in
-  ``signoff/pending`` and in the README.
-* The phase loop pulls in from about 10 degrees, and revision A is specified
-  for a residual carrier of at most 2 kHz (specification, Phase alignment).
+* The block is not ready for hand-off as a signed-off design. Revision A
+  passed its whole sign-off but misses targets that the sign-off does not
+  judge, and revision B has not passed its sign-off. The open items are
+  listed in ``signoff/pending`` and in the README.
+* The start-up limits on the input's phase and frequency are given above.
 * The last 160 symbols of a stream stay inside the block until more symbols
-  arrive (specification, End of a stream).
+  arrive (*Sequence estimator specification*, End of a stream).

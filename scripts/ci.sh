@@ -4,54 +4,140 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-listed=0
-failures=""
+ci_start=$(date +%s)
+mkdir -p build/ci
+rm -f build/ci/*.log build/ci/*.status
 
-# Report one step against the pending list
-step() {
-    local key="$1"
-    shift
-    echo "=== step $key: $*"
-    local start=$SECONDS
-    if "$@"; then
-        echo "=== step $key passed in $((SECONDS - start)) s"
-        passed=$((passed + 1))
-    elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-        echo "=== step $key failed in $((SECONDS - start)) s, listed in signoff/pending"
-        listed=$((listed + 1))
-    else
-        echo "=== step $key FAILED in $((SECONDS - start)) s"
-        failed=$((failed + 1))
-        failures="$failures $key"
+# Seconds since the start of the run
+elapsed() {
+    echo $(($(date +%s) - ci_start))
+}
+
+# Print lines as one block
+# Steps end in parallel, so each block holds a lock while it prints.
+print_block() {
+    {
+        flock 9
+        cat
+    } 9>> build/ci/print.lock
+}
+
+# Run a step's command, or a short stand-in when CI_DRY_RUN gives its seconds
+# The stand-in fails for the keys in CI_DRY_FAIL.
+run_command() {
+    if [ -z "${CI_DRY_RUN:-}" ]; then
+        "$@"
+        return
     fi
+    sleep "$CI_DRY_RUN"
+    echo "dry run: $*"
+    case " ${CI_DRY_FAIL:-} " in
+        *" $step_key "*) [ "$1" = signoff ] && echo "SIGNOFF FAIL (dry run)"; return 1 ;;
+    esac
+    [ "$1" = signoff ] && echo "SIGNOFF PARTIAL (dry run)"
+    return 0
 }
 
 # Pass a sign-off run whose verdict is PASS, OPEN or PARTIAL
 verdict() {
-    local log="$1"
-    shift
-    "$@" 2>&1 | tee "$log"
-    tail -n 1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+    run_command "$@" 2>&1
+    tail -n 1 "$step_log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-mkdir -p build/ci
+# Run one step into its log and report it against the pending list
+# A step runs only when every step that it needs has passed, and fails
+# otherwise. Its result goes to build/ci/KEY.status for the summary.
+step() {
+    local step_key=$1 needs=$2
+    shift 2
+    local step_log=build/ci/$step_key.log start result dependency missing=""
+    start=$(date +%s)
+    echo "--- $(elapsed) s: $step_key started" | print_block
+    for dependency in $needs; do
+        if [ "$(cut -d ' ' -f 1 "build/ci/$dependency.status" 2>/dev/null)" != passed ]; then
+            missing="$missing $dependency"
+        fi
+    done
+    if [ -n "$missing" ]; then
+        echo "not run: it needs$missing, which did not pass" > "$step_log"
+        result=failed
+    elif [ "$1" = verdict ]; then
+        "$@" > "$step_log" 2>&1 && result=passed || result=failed
+    else
+        run_command "$@" > "$step_log" 2>&1 && result=passed || result=failed
+    fi
+    if [ "$result" = failed ] && grep -q "^$step_key[[:space:]]" signoff/pending 2>/dev/null; then
+        result=listed
+    fi
+    local seconds=$(($(date +%s) - start)) note=${missing:+not run, needs$missing}
+    echo "$result $seconds $note" > "build/ci/$step_key.status"
+    {
+        echo "=== step $step_key: $*"
+        cat "$step_log"
+        case $result in
+            passed) echo "=== step $step_key passed in $seconds s" ;;
+            listed) echo "=== step $step_key failed in $seconds s${note:+, $note}, listed in signoff/pending" ;;
+            *) echo "=== step $step_key FAILED in $seconds s${note:+, $note}" ;;
+        esac
+    } | print_block
+}
 
-step model python3 tests/check_model.py
-step acquisition python3 tests/check_model.py tests/cases/acquisition
-step function verdict build/ci/function.log signoff run signoff/rsse.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
-step synth make synth
-step xcheck make xcheck
-step layout make ${CI_LAYOUT_TARGETS:-final place views}
-step early verdict build/ci/early.log signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
-step floorplan make check-floorplan
-step pins make check-pins
-step routed verdict build/ci/routed.log signoff run signoff/rsse.toml --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,structure,crossings --out build/ci/routed
-step scan make scan-shift
-step equivalence-synth make equiv-synth
-step equivalence-layout make equiv-layout
+# Function checks beside synthesis and the layout
+# The layout takes about 10 GB at its eight threads and each of these checks
+# a few GB, so they fit side by side.
+step function "" verdict signoff run signoff/rsse.toml \
+    --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function &
+(
+    step model "" python3 tests/check_model.py
+    step acquisition "" python3 tests/check_model.py tests/cases/acquisition
+    step xcheck "" make xcheck
+    step compare "" make compare-revisions
 
+    # Run the bench with the index and input-buffer checks
+    # They bind into the design, which the sign-off's bench refuses, so they
+    # run only in the project's own bench runs. This lane shares the bench's
+    # file list with xcheck, so the two never run at once.
+    step bench-checks "" make bench-vl
+) &
+
+# Synthesis, its equivalence and the layout
+step synth "" make synth
+step equivalence-synth "synth" make equiv-synth &
+step layout "synth" make ${CI_LAYOUT_TARGETS:-final place views}
+
+# Checks on the routed design, three at a time
+# The floorplan and pin checks share a lane because both remake the layout's
+# stage digests, and two makes writing one digest at once could start a stage
+# again.
+step routed "layout" verdict signoff run signoff/rsse.toml \
+    --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,structure,crossings --out build/ci/routed &
+(
+    step early "layout" verdict signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
+    step floorplan "layout" make check-floorplan
+    step pins "layout" make check-pins
+    step scan "layout" make scan-shift
+) &
+step equivalence-layout "layout" make equiv-layout &
+wait
+
+# Summary in step order
+passed=0
+failed=0
+listed=0
+failures=""
+echo "=== summary"
+for key in model acquisition function xcheck compare bench-checks synth equivalence-synth layout \
+    routed early floorplan pins scan equivalence-layout; do
+    note=""
+    read -r result seconds note 2> /dev/null < "build/ci/$key.status" || result="no-result" seconds=0
+    printf '%-20s %-9s %5s s%s\n' "$key" "$result" "$seconds" "${note:+, $note}"
+    case $result in
+        passed) passed=$((passed + 1)) ;;
+        listed) listed=$((listed + 1)) ;;
+        *) failed=$((failed + 1)); failures="$failures $key" ;;
+    esac
+done
+echo "CI took $(elapsed) s"
 echo "failed steps:${failures:- none}; steps listed as known misses: $listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
