@@ -79,9 +79,9 @@ proc route_changed {round} {
   check_placement
 }
 
-# Count slew and capacitance misses at both corners
-proc limit_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+# Give the least headroom to a slew or capacitance limit, as a share of it
+proc limit_headroom {} {
+  expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}
 }
 
 note_cells
@@ -138,15 +138,17 @@ check_placement -verbose
 route_changed 1
 extract_routed $eco_dir/after.spef
 
-# Repair the limits again where the routed wires still break them
+# Repair the limits again where the routed wires come near them
 # A net that the router takes round an SRAM strip can come out far longer
 # than its global route, and run B6 failed sign-off's slew limit on such a
-# net. Each round repairs on the new extraction and routes the changed nets
-# again, up to three rounds.
+# net. The metal fill adds capacitance after this stage, and took one net
+# 3% over its limit in a trial of revision B, so every net keeps a tenth of
+# each limit here. Each round repairs on the new extraction and routes the
+# changed nets again, up to three rounds.
 set round 1
-while {[limit_misses] > 0 && $round < 4} {
+while {[limit_headroom] < 0.1 && $round < 4} {
   incr round
-  puts "eco: [limit_misses] slew and capacitance misses after routing, repair round $round"
+  puts "eco: least limit headroom [format %.3f [limit_headroom]] after routing, repair round $round"
   report_check_types -max_slew -max_capacitance -violators
   note_cells
   remove_fillers
@@ -163,7 +165,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
-puts "eco: limits after repair"
+puts "eco: limits after repair, least headroom [format %.3f [limit_headroom]]"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_paths.rpt
