@@ -35,9 +35,9 @@ package rsse_engine_pkg;
 
   // Fold a seven-bit phase index onto the quarter table
   function automatic logic [7:0] sine_magnitude(input logic [6:0] index);
-    logic [6:0] folded;
-    folded = index[6] ? 7'd64 - {1'b0, index[5:0]} : {1'b0, index[5:0]};
-    return folded[6] ? SINE_PEAK : SINE_QUARTER[folded[5:0]];
+    logic [5:0] folded;
+    folded = index[6] ? 6'd0 - index[5:0] : index[5:0];
+    return index == 7'd64 ? SINE_PEAK : SINE_QUARTER[folded];
   endfunction
 
   function automatic logic [7:0] cosine_magnitude(input logic [6:0] index);
