@@ -66,7 +66,7 @@ if {[llength $clock_gates]} {
 
 # Build
 file mkdir $out_dir
-synthesize -effort high -stages $out_dir/stages
+synthesize -stages $out_dir/stages
 
 # Write the netlist
 write_netlist -flat -paths $out_dir/rsse.v
