@@ -6,8 +6,9 @@ the cases below were found. Each was fixed in the plan or in the
 specification, and the last column names the test or run that shows the fix.
 Bench runs are named by their plusargs (see the testbench's README).
 
-The second group of cases came from a later reading of the plan, and the
-third from the reference model and the trial synthesis. Their status is
+The second group of cases came from a later reading of the plan, the third
+from the reference model and the trial synthesis, and the fourth from a
+reading of the landed design. Their status is
 given in the tables and in the specification's sections named there.
 
 Review of the plan
@@ -79,13 +80,64 @@ I1   The start-up case of R3 (carrier 40 degrees from             high     Still
      degrees away, so blocks settle 30 degrees off and 4035 of             and a quarter-turn reload at block 10
      4608 labels are wrong in the model. No quarter turn repairs
      a 30 degree error.
-I2   Revision A at four engines synthesizes to 235,407 logic      high     Open. By the plan (R9) the engine would become a hardened        Trial synthesis record and trial T3 (two
-     cells (synthesis of layout run 18), beyond the 130,000-cell           partition and the plan would be reviewed again. Two engines      engines) in the run records
-     threshold of the plan, and its 3.35 mm2 of placed cells need          (127,875 cells) were tried and give 1020 symbols per 1000
-     about 8 mm2 of outline at 57%, over the 7 mm2 limit.                  cycles, because one engine's re-tracking and survivor regions
-                                                                           allow only about 0.5 symbol per cycle, so the block keeps four
-                                                                           engines in one flat level.
+I2   Revision A at four engines synthesizes to 235,407 logic      high     Fixed: planned size corrected. The specification and the limits  Trial synthesis record and trial T3; the
+     cells (synthesis of layout run 18), beyond the 130,000-cell           take the trial synthesis as the planned size (about 241,000      size check of every whole sign-off
+     threshold of the plan, and its 3.35 mm2 of placed cells need          cells for revision A, 274,000 for revision B, 240,000 in the
+     about 8 mm2 of outline at 57%, over the 7 mm2 limit.                  limits). The block stays one flat level, because its whole sign-
+                                                                           off ran to the end at four parallel jobs (run 18). Two engines
+                                                                           (127,875 cells) give only 1020 symbols per 1000 cycles, so four
+                                                                           are kept.
 I3   Revision B adds 13.8% of logic cells and 16.9% of placed     high     Open. The outline is already the largest L that the 7 mm2 limit  Runs B1 to B6 of revision B in revision A's
      cell area, not the 8% of the plan. In the 6.996 mm2 L,                allows, so revision B is built at that density. It routes there  frozen outline
      revision B places at 83.32% utilization against 62%.                  with no violation and meets the flow's timing (run B6).
+==== ============================================================ ======== ================================================================ ============================================
+
+Reading of the first full pass
+------------------------------
+
+A reading of the landed design after layout runs 18 and B6 found the cases
+below. Nothing was run for the reading itself, and each row names the run or
+test that covers it.
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+C1   Revision B, run B6: a slew of 2.697 ns against 2.507 ns at   high     The ECO stage and the final report read the extraction with the  B6's routed database through the new ECO
+     sign-off on a 3.4 mm net that the router took round the               capacitance scaled by 1.12 at the slow corner and 0.88 at the    stage: electrical 19 of 19 (run record of
+     middle SRAM rows. The flow repaired against nominal                   fast one, as sign-off does. After routing the changed nets, the  the corner scaling); whole sign-off of both
+     capacitance, while sign-off's slow corner scales it by 1.12,          ECO repairs slew and capacitance again, up to three rounds,      revisions, electrical check
+     so the flow could not see the miss.                                   until every net keeps a tenth of its limits, which also covers
+                                                                           the metal fill. A detoured net is buffered where it was routed;
+                                                                           the macros stay in place and no routing gap was opened through
+                                                                           the middle rows.
+C2   The floorplan and integration documents give the block 2% of medium   A goal of at most 2% on sign-off's worst-rail figure ir_drop_pct Whole sign-off of both revisions: ir check
+     the 3% IR budget per rail, but sign-off held the block to             in signoff/rsse.toml. The command refuses a second ir_drop_pct   and goals
+     the locked 3%, so the stated share was never checked.                 under [limits] once the locked file sets one. The README gives
+                                                                           each rail's worst drop for both revisions.
+C3   The RTL reads past the end of small arrays, and the sine and medium   RTL change after freeze: the table holds 64 entries and the peak make equiv-synth and make equiv-layout
+     cosine table (65 entries under a seven-bit index) leaves              is selected from the phase index, with every output unchanged.   without the setting (make signoff); the
+     entries 65 to 127 unknown. Equivalence let an unknown of the          The other reads past an end give 0, and their counters wrap      index checks in the project's bench runs,
+     reference match any value of the netlist, which can hide a            before it, which testbench checks bound into the engine and      not in the sign-off's bench (record of the
+     real difference.                                                      traceback show. Both equivalence jobs no longer let an unknown   reads past the end of arrays)
+                                                                           match.
+C4   Two mutants survive the sign-off's mutant check: the compare low      The specification (Memories) allows an input buffer read only    test=turns; the input buffer check in the
+     of one turn entry with turn_pointer in engine 1 (a flag set           for an occupied trellis slot, and a checker bound to the input   project's bench runs; the sign-off's mutant
+     early), and an input-buffer read after step 191 in engine 2,          buffer macros asserts it. A new case moves the initial phase by  check
+     for a slot that holds no block.                                       quarter turns, so that stored turns differ from those 32 blocks
+                                                                           later. Both mutants still survive in the sign-off: no input was
+                                                                           found that starts a block before its turn arrives, and the sign-
+                                                                           off's bench may not bind into the design. Both stay listed in
+                                                                           the testbench's README.
+C5   CI took 85 minutes with its steps in series on 15 cores,     low      CI runs the function checks beside synthesis and the layout,     The CI log's step times
+     against an aim of 30.                                                 proves the synthesized netlist as soon as synthesis ends, and
+                                                                           runs the checks on the routed design in three lanes. Every step
+                                                                           and its pass rule is kept, and each step's time is printed.
+C6   There was no make signoff, the requirement 7 comparison was  high     make signoff builds and signs off both revisions from an empty   make signoff from a fresh clone at the
+     one bench figure, and hand-off views existed for one                  build folder. make compare-revisions compares both revisions'    release (release run record)
+     revision with one mode's constraints.                                 output streams at zero frequency gain bit for bit, on the RTL in
+                                                                           CI and on the routed netlists in make signoff. make handoff
+                                                                           collects both revisions' views with both modes' constraints, the
+                                                                           pin order and a scan chain description.
+C7   The kit's extra DRC rules had never run on this design.      low      One run of signoff/rsse_extra_drc.toml per revision on the       Release run record
+                                                                           release GDS, beside the whole sign-off.
 ==== ============================================================ ======== ================================================================ ============================================
