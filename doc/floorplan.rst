@@ -181,7 +181,11 @@ Revision A at 57.4%               3.366      about 3259 x 2840  about 8.2    57.
 Revision B at 62%                 3.886      about 3259 x 2960  about 8.5    62.0%
 ================================= ========== ================== ============ ===========
 
-Cell areas are in mm2, measured by the floorplan check on layout run 14
+The first two rows rest on the first estimate of about 110,000 cells. The
+planned size is now the trial synthesis at four engines, about 241,000 cells
+for revision A and 274,000 for revision B in the sign-off's count (Run
+records, trial synthesis), and the limits give 240,000 cells. Cell areas are
+in mm2, measured by the floorplan check on layout run 14
 (revision A, 253,195 cells after scan replacement) and on the first
 placement of revision B (286,544 cells). Revision B's cell area is 1.155
 times revision A's, not 1.08. At 62% for revision B the L would need about

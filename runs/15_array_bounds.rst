@@ -18,8 +18,8 @@ The table had 65 entries (steps 0 to 64 of a quarter turn) and a seven-bit
 index, so its entries 65 to 127 were unknown. The folded index never exceeds
 64, but the value reaches the rotated samples and from there the registers of
 the slicer stage, so the table was filled. It now holds steps 0 to 63, and
-step 64 (the peak, 128) is chosen by the index's top bit. The magnitude is the
-same for every index that the fold gives, so no output changes.
+step 64 (the peak, 128) is chosen apart. The magnitude is the same for every
+index, so no output changes.
 
 The other reads that can pass an end are written as loops that compare the
 index with every entry, so they give 0 instead of an unknown value. Their
@@ -149,10 +149,35 @@ checkout, its workload and frequency runs passed with the checks bound:
    FIGURE symbols_per_kcycle 2000
    FIGURE frequency_label_errors 3
 
+Placed slack and the peak select
+--------------------------------
+
+In the first form the peak was selected by the top bit of the folded index,
+after the fold's subtraction. Layout trials then read less placed slack in
+the phase updates than run 18 did, and revision B's trials missed setup at
+sign-off. The peak is now selected by comparing the phase index itself with
+64, beside the fold, and the fold is six bits wide. Both forms give the same
+magnitude for all 128 indices (checked by enumeration).
+
+=============================== ============= ============= =============
+Figure (default effort)         Run 18        Run 19        Run 23
+=============================== ============= ============= =============
+Table                           65 entries    64, folded    64, index
+                                              peak select   peak select
+Trellis phase slack, placed     1.216         0.786         1.011
+Re-tracking phase slack         1.376         0.901         1.265
+Revision B trellis slack        0.958 (B6)    0.899 (B9)    1.014 (B10)
+Revision B sign-off setup       +0.172 (B6)                 +0.036 (B10)
+=============================== ============= ============= =============
+
+The revision B run with the first form at high synthesis effort (B8) missed
+setup at sign-off by 0.272 ns on an SRAM read port (Run records, cell area).
+Runs 23 and B10 are the release layouts; the proof of their routed netlists
+without the setting is part of ``make signoff`` (Run records, release).
+
 Not run
 -------
 
-The layout was not built from the changed RTL, so the routed netlist's proof
-without the setting, the placed phase-update slack, the gate-level runs and
-the sign-off were not run on it. Revision B's other ten bench runs, its cases
-and its synthesis and equivalence were not run either.
+The bench runs, gate-level runs and equivalence proofs of the second form
+were not run on their own. They are part of the release's ``make signoff``
+and of CI.

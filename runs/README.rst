@@ -36,6 +36,11 @@ Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow 
 16    3258.72 x 2411.64          GDS, views   +0.186   0.000    +0.078 1298      0     71.6%     `12_eco_stage.rst`_
 17    3258.72 x 2411.64          GDS, views   +0.192   0.000    +0.078 1298      0     71.6%     `12_eco_stage.rst`_
 18    3258.72 x 2411.64          GDS, views   +0.103   0.000    +0.095 460       0     71.3%     `14_phase_bound.rst`_
+19    3258.72 x 2411.64          routing      -0.036   -0.100   +0.099 1291      0     71.8%     `17_cell_area.rst`_
+20    3258.72 x 2411.64          routing      +0.016   0.000    +0.091           0     70.4%     `17_cell_area.rst`_
+21    3258.72 x 2411.64          routing      -0.096   -1.103   +0.061           0     70.4%     `17_cell_area.rst`_
+22    3258.72 x 2411.64          routing      -0.042            +0.094                 70.7%     `17_cell_area.rst`_
+23    3258.72 x 2411.64          GDS, views   -0.025   -0.041   +0.090 1651      0     72.0%     `19_release.rst`_
 T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
 T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
 T3    none                       synthesis                                                       `11_two_engines.rst`_
@@ -45,6 +50,11 @@ B3    3258.72 x 2411.64          GDS, views   +0.076   0.000    +0.019 2601     
 B4    3258.72 x 2411.64          GDS, views   -0.061   -0.154   +0.075 1599      0     83.3%     `13_revision_b.rst`_
 B5    3258.72 x 2411.64          GDS, views   +0.001   0.000    +0.078 1599      0     83.3%     `13_revision_b.rst`_
 B6    3258.72 x 2411.64          GDS, views   +0.115   0.000    +0.092 2523      0     83.3%     `13_revision_b.rst`_
+B7    3258.72 x 2411.64          routing      -0.052   -0.052   +0.078           0     83.3%     `18_corner_scaling.rst`_
+B8    3258.72 x 2411.64          routing      -0.285            +0.076                           `17_cell_area.rst`_
+B9    3258.72 x 2411.64          routing      -0.249            +0.056                           `17_cell_area.rst`_
+B10   3258.72 x 2411.64          GDS, views   +0.040   0.000    +0.077 1722      0     83.5%     `19_release.rst`_
+B11   3258.72 x 2411.64          routing      -0.258            +0.078                 82.1%     `17_cell_area.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
@@ -52,7 +62,14 @@ B6 the routed one; from run 14 on it is the flow's final report, after
 the timing ECO stage. Hold is after the tree, and from run 7 on after
 routing. Overflow was not kept for runs 14, 15 and B1. T3 is a synthesis and
 bench trial at two engines, with no layout. B1 to B3 are revision B in the
-frozen outline, built from ``eco/revision_b.patch``. The
+frozen outline, built from ``eco/revision_b.patch``. Runs 19 to 23 and B8 to
+B11 are built from the RTL with the sine table filled (RTL change after
+freeze, below), and from run B7 on the flow times the slow and fast corners
+at sign-off's capacitance scaling, so their slack reads up to 0.24 ns below
+sign-off's. Runs 23 and B10 are the release layouts; their overflow is the
+global router's last count. The logs of runs 22, B8, B9 and B11 were not
+kept, so their DRC count is not given, and utilization was not measured on
+B8 and B9. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
 
 RTL freeze
@@ -64,6 +81,12 @@ B6 were built from it (B1 to B6 with ``eco/revision_b.patch`` applied). The
 sign-off's reports on those layouts called for changes in the flow, the scan
 stitching and the constraints only, and run 18 changed a synthesis bound. The outline and the pin placement were
 frozen with run 15, and ``flow/pin_order.txt`` holds the pin order.
+
+One RTL change was made after freeze, for the design review's finding on
+reads past the end of arrays: the sine table names every entry and its peak
+is selected from the phase index (``rtl/rsse_engine_pkg.sv``, with every
+output unchanged). Runs 19 to 23 and B8 to B11 are built from it, in the same
+outline and pins.
 
 .. _01_macro_halo.rst: 01_macro_halo.rst
 .. _02_placement_repair.rst: 02_placement_repair.rst
@@ -78,4 +101,7 @@ frozen with run 15, and ``flow/pin_order.txt`` holds the pin order.
 .. _11_two_engines.rst: 11_two_engines.rst
 .. _12_eco_stage.rst: 12_eco_stage.rst
 .. _13_revision_b.rst: 13_revision_b.rst
+.. _17_cell_area.rst: 17_cell_area.rst
+.. _18_corner_scaling.rst: 18_corner_scaling.rst
+.. _19_release.rst: 19_release.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst
