@@ -40,5 +40,5 @@ Check               Damage                                           What it pri
 =================== ================================================ ===================================================
 
 Both equivalence checks failed on a netlist with one gate changed, the
-synthesized one on run 17's and the routed one on run 13's (``tools/README.rst``,
+synthesized one on run 17's and the routed one on run 13's (*Tools*,
 Equivalence).

@@ -5,7 +5,7 @@ Cause
 -----
 
 The sign-off checks on run 13 found three faults that the flow's own reports
-did not show (see ``signoff_excerpts.rst``):
+did not show (see *Sign-off excerpts*):
 
 - ``scan_in[0]`` met logic with no port buffer. The stitching connects the
   chains' first flops to the scan inputs after the flow has buffered the
@@ -94,4 +94,4 @@ again. The sign-off's ``--only electrical,slack`` on run 17 then passed:
 
 The whole run on run 16 was stopped by the machine running out of memory in
 its DRC and LVS phase, so its other figures are not kept. The whole run on
-run 17 is in ``signoff_excerpts.rst``.
+run 17 is in *Sign-off excerpts*.

@@ -1,6 +1,86 @@
 Sign-off excerpts
 =================
 
+Release run
+-----------
+
+These are the whole runs of ``make signoff`` from a fresh clone of commit
+``fe3f169``: ``signoff run signoff/rsse.toml -j 4 --record`` for revision A
+on layout run 23, and the same in revision B's copy on layout run B10. Long lines are cut at 160 characters, and the
+``lock`` line is left out: a fresh clone does not hold the locked limits, so
+the command compared nothing there and gave the check as not applicable.
+
+Revision A
+~~~~~~~~~~
+
+It ran from 06:25 to 08:43 (8291 s).
+
+.. code-block:: text
+
+   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in build/signoff/rsse-a
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 73 s
+   PASS  size         2 of 2 items passed, 101 s
+   PASS  placement    3 of 3 items passed, 150 s
+   PASS  coverage     3 of 3 items passed, 192 s
+           note: 31 points in constant functions, or in code that constants switch off, are not counted
+   PASS  structure    7 of 7 items passed, 452 s
+           note: latches that are listed: 4
+   PASS  antenna      1 of 1 items passed, 470 s
+   PASS  grid         7 of 7 items passed, 566 s
+   PASS  equiv        6 of 6 items passed, 1252 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  crossings    5 of 5 items passed, 1419 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  parasitics   3 of 3 items passed, 2625 s
+   PASS  electrical   19 of 19 items passed, 2635 s
+   PASS  macros       11 of 11 items passed, 2670 s
+   PASS  slack        39 of 39 items passed, 2689 s
+   PASS  gatesim      22 of 22 items passed, 2714 s
+   PASS  corners      12 of 12 items passed, 2722 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  power        4 of 4 items passed, 2724 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  exceptions   3 of 3 items passed, 3543 s
+   PASS  constrained  19 of 19 items passed, 3544 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  clocks       16 of 16 items passed, 3545 s
+   PASS  sdc          21 of 21 items passed, 3545 s
+   PASS  lvs          11 of 11 items passed, 5641 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 6847 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  rtl          7 of 7 items passed, 7175 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 4048 of 60583 compare points rest on 20000 random cycles (g_engine[0].u_engine.u_traceback.rr_isi_i[0], g_engine[0].u_engine.u_t
+   PASS  drc          3 of 3 items passed, 7439 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  routing      6 of 6 items passed, 8255 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  mutants      2 of 2 items passed, 8256 s
+           note: survivor 2 (all): rtl/rsse_engine.sv:200: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
+           note: survivor 94 (control): rtl/rsse_trellis.sv:239: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
+   PASS  goals        3 of 3 items passed, 0 s
+           note: the design's goal.claimed (2000) is not judged; this run gives 2000
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_turns_label_errors=2 bench_startup_label_errors=4 synth_cells=2.4342e+05 
+   SIGNOFF PASS rsse-a: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Revision B
+~~~~~~~~~~
+
+Revision B's whole run follows revision A's in the release run.
+
 Whole run on layout run 18
 --------------------------
 
