@@ -138,6 +138,7 @@ C6   There was no make signoff, the requirement 7 comparison was  high     make 
                                                                            CI and on the routed netlists in make signoff. make handoff
                                                                            collects both revisions' views with both modes' constraints, the
                                                                            pin order and a scan chain description.
-C7   The kit's extra DRC rules had never run on this design.      low      One run of signoff/rsse_extra_drc.toml per revision on the       Release run record
-                                                                           release GDS, beside the whole sign-off.
+C7   The kit's extra DRC rules had never run on this design.      low      Not closed. One run of signoff/rsse_extra_drc.toml per revision  Release run record
+                                                                           on the release GDS, started after both whole sign-offs, had not
+                                                                           ended at the release. The extra rules stay unjudged.
 ==== ============================================================ ======== ================================================================ ============================================

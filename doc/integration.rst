@@ -18,9 +18,9 @@ Item                             Revision A                             Revision
 Outline, pins and layers         frozen at RTL freeze                   identical to revision A
 Phase loop                       first order                            second order, gain in ``FREQ_GAIN``
 Timing models                    its own ``rsse_*.lib``                 its own ``rsse_*.lib``
-Power, sustained workload        285.3 mW (whole sign-off, run 18)      307.7 mW (whole sign-off, run B6)
+Power, sustained workload        282.6 mW                               306.4 mW
 Scan chains                      8, of 2319 or 2320 registers           8, of 2811 or 2812 registers
-Sign-off                         ``SIGNOFF PASS`` on layout run 18      not signed off, see ``signoff/pending``
+Sign-off                         ``SIGNOFF PASS``, release run          ``SIGNOFF PASS``, release run
 ================================ ====================================== ======================================
 
 The pins and the outline are the same in both revisions. Both layouts are
@@ -37,12 +37,10 @@ revision from the Liberty in its own hand-off folder, never from the other
 one. The sign-off figures of each run are kept in ``runs/``: the figures of
 a whole sign-off (``setup_slack_ns``, ``hold_slack_ns``, ``power_mw`` and
 more) in ``runs/signoff.csv``, one row per figure under the name ``rsse-a``
-or ``rsse-b``, and the report's lines in ``runs/signoff_excerpts.rst``.
-Revision B's runs are described in ``runs/13_revision_b.rst``. The two power
-figures above come from the whole sign-off on layout run 18 and on layout
-run B6, with the activity of the sustained workload and without glitch
-power. Run B6's figures are not yet in ``runs/signoff.csv``, and the figures
-that count for the release are those of the release sign-off recorded there.
+or ``rsse-b``, and the report's lines in *Sign-off excerpts*. The power
+figures above come from the release run's whole sign-offs (layout runs 23
+and B10), with the activity of the sustained workload and without glitch
+power.
 
 Frequency gain
 --------------
@@ -251,10 +249,11 @@ through the chain, as *Interface* (Register ring) describes.
 Known limits
 ------------
 
-* The block is not ready for hand-off as a signed-off design. Revision A
-  passed its whole sign-off but misses targets that the sign-off does not
-  judge, and revision B has not passed its sign-off. The open items are
-  listed in ``signoff/pending`` and in the README.
+* Both revisions passed their whole sign-off in the release run, but both
+  miss the specification's utilization, which the sign-off does not judge,
+  and the start-up acquisition case below. The block is therefore not signed
+  off in full. The open items are listed in ``signoff/pending``, in the
+  README and in *Release notes*.
 * The start-up limits on the input's phase and frequency are given above.
 * The last 160 symbols of a stream stay inside the block until more symbols
   arrive (*Sequence estimator specification*, End of a stream).

@@ -16,3 +16,21 @@ rsse-a,setup_slack_ns,0.184277
 rsse-a,synth_cells,243422
 rsse-a,timed_endpoints,79362
 rsse-a,wire_length_um,1.12155e+07
+rsse-b,bench_frequency_label_errors,3
+rsse-b,bench_startup_label_errors,4
+rsse-b,bench_symbols_per_kcycle,2000
+rsse-b,bench_symbols_per_kcycle_after_stall,2000
+rsse-b,bench_zero_gain_differing_symbols,0
+rsse-b,cell_area_um2,4.046e+06
+rsse-b,core_area_um2,7.76127e+06
+rsse-b,die_area_um2,7.85886e+06
+rsse-b,excepted_endpoints,3593
+rsse-b,exceptions,21
+rsse-b,hold_slack_ns,0.091569
+rsse-b,max_delays_ns,98
+rsse-b,period_ns,8
+rsse-b,power_mw,306.415
+rsse-b,setup_slack_ns,0.036179
+rsse-b,synth_cells,276194
+rsse-b,timed_endpoints,95122
+rsse-b,wire_length_um,1.14954e+07

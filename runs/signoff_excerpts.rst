@@ -6,7 +6,8 @@ Release run
 
 These are the whole runs of ``make signoff`` from a fresh clone of commit
 ``fe3f169``: ``signoff run signoff/rsse.toml -j 4 --record`` for revision A
-on layout run 23, and the same in revision B's copy on layout run B10. Long lines are cut at 160 characters, and the
+on layout run 23, and the same in revision B's copy on layout run B10 (*Run
+records*, Release run). Long lines are cut at 160 characters, and the
 ``lock`` line is left out: a fresh clone does not hold the locked limits, so
 the command compared nothing there and gave the check as not applicable.
 
@@ -79,7 +80,71 @@ It ran from 06:25 to 08:43 (8291 s).
 Revision B
 ~~~~~~~~~~
 
-Revision B's whole run follows revision A's in the release run.
+It ran from 08:43 to 11:28 (9887 s), in revision B's copy, and its
+``frozen`` check held the die, core, pins and pin order to revision A's final
+layout of the same run.
+
+.. code-block:: text
+
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in build/revb/build/signoff/rsse-b
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  structure    7 of 7 items passed, 483 s
+           note: latches that are listed: 4
+   PASS  antenna      1 of 1 items passed, 534 s
+   PASS  coverage     3 of 3 items passed, 604 s
+           note: 35 points in constant functions, or in code that constants switch off, are not counted
+   PASS  equiv        6 of 6 items passed, 1005 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  placement    3 of 3 items passed, 1042 s
+   PASS  grid         7 of 7 items passed, 1319 s
+   PASS  frozen       3 of 3 items passed, 1815 s
+   PASS  gatesim      24 of 24 items passed, 2025 s
+   PASS  mutants      2 of 2 items passed, 2483 s
+           note: survivor 3 (all): rtl/rsse_engine.sv:213: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
+           note: survivor 94 (control): rtl/rsse_trellis.sv:253: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
+   PASS  power        4 of 4 items passed, 2837 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  drc          3 of 3 items passed, 5367 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  macros       11 of 11 items passed, 5723 s
+   PASS  electrical   19 of 19 items passed, 5739 s
+   PASS  parasitics   3 of 3 items passed, 5752 s
+   PASS  slack        39 of 39 items passed, 5762 s
+   PASS  corners      12 of 12 items passed, 5764 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  crossings    5 of 5 items passed, 5793 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  exceptions   3 of 3 items passed, 6656 s
+   PASS  constrained  19 of 19 items passed, 6656 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  clocks       16 of 16 items passed, 6656 s
+   PASS  sdc          21 of 21 items passed, 6658 s
+   PASS  lvs          11 of 11 items passed, 6678 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  rtl          7 of 7 items passed, 7707 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 4863 of 72391 compare points rest on 20000 random cycles (g_engine[0].u_engine.final_phase[0][10], g_engine[0].u_engine.final_ph
+   PASS  ir           2 of 2 items passed, 8152 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  routing      6 of 6 items passed, 9846 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+           note: the design's goal.claimed (2000) is not judged; this run gives 2000
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_zero_gain_differing_symbols=0 bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_startup_label_errors=4 bench_frequenc
+   SIGNOFF PASS rsse-b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 Whole run on layout run 18
 --------------------------
@@ -91,7 +156,7 @@ in ``signoff.csv``. Long note lines are cut at 160 characters here.
 
 .. code-block:: text
 
-   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in /var/cache/rsse-build/signoff/rsse-a
+   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in build/signoff/rsse-a
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed

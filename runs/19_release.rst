@@ -1,0 +1,119 @@
+Release run: make signoff from a fresh clone
+============================================
+
+The release run is ``make signoff`` in a fresh clone of commit ``fe3f169``,
+with ``build/`` a link to an empty folder. It started at 06:08 on 23 December 2026 and ended at
+11:28 (19,151 s, 5 h 19 min). It built both revisions side by side, ran revision A's whole
+sign-off and then revision B's at four jobs each, and ran the project's own
+checks one at a time beside them. Its summary:
+
+.. code-block:: text
+
+   rsse-a synth PASS 98 s
+   rsse-a layout PASS 873 s
+   rsse-b revb-source PASS 0 s
+   rsse-b synth PASS 122 s
+   rsse-b layout PASS 851 s
+   rsse-a xcheck PASS 1 s
+   rsse-a equiv-synth PASS 482 s
+   rsse-a check-floorplan FAIL 187 s (listed in signoff/pending as floorplan)
+   rsse-a check-pins PASS 0 s
+   rsse-a scan-shift PASS 7 s
+   rsse-a equiv-layout PASS 16 s
+   rsse-b xcheck PASS 0 s
+   rsse-b equiv-synth PASS 363 s
+   rsse-b check-floorplan FAIL 320 s (listed in build/revb/src/signoff/pending as floorplan)
+   rsse-b check-pins PASS 1 s
+   rsse-b scan-shift PASS 33 s
+   rsse-b equiv-layout PASS 17 s
+   rsse compare-revisions PASS 112 s
+   rsse compare-revisions-netlist PASS 34 s
+   rsse-a signoff PASS 8291 s
+   rsse-b signoff PASS 9887 s
+   total wall time 19151 s
+   steps failed and listed in signoff/pending: 2
+   steps failed and not listed: 0
+   both revisions not signed off
+
+The step logs are in ``build/signoff-run/``, and the report lines of both
+whole runs are in *Sign-off excerpts*, Release run.
+
+Layouts
+-------
+
+The flow ran at its fixed seed and thread count, and both layouts repeated the
+trial runs exactly:
+
+======== ==================================== =============
+Revision Final DEF, MD5                       Same as
+======== ==================================== =============
+A        ``a94e2c9b1f4be267232881b9be679f3d`` trial run 23
+B        ``48fcefb041f99a42e50585675830bb82`` trial run B10
+======== ==================================== =============
+
+Runs 23 and B10 are described in *Run records*, Cell area and Corner scaling.
+Their flow figures are in the run table.
+
+Results
+-------
+
+Both whole sign-offs ended in ``SIGNOFF PASS``. Revision B's run also
+passed its ``frozen`` check against revision A's final layout of this run,
+and its goals: no symbol differs at zero frequency gain, and 3 label errors
+in the frequency case against at most 32.
+
+========================== ====================== ======================
+Figure                     Revision A (run 23)    Revision B (run B10)
+========================== ====================== ======================
+Whole sign-off             PASS, 8291 s           PASS, 9887 s
+Setup slack, worst         +0.184 ns              +0.036 ns
+Hold slack, worst          +0.097 ns              +0.092 ns
+Power                      282.6 mW               306.4 mW
+IR drop, VDD / VSS         0.17% / 0.49%          0.13% / 0.86%
+Synthesized cells          243,422                276,194
+Utilization (own check)    72.01%                 83.47%
+Scan chain lengths         2319 and 2320          2811 and 2812
+========================== ====================== ======================
+
+The floorplan check failed on utilization in both revisions, as
+``signoff/pending`` lists, and every other own check passed. Both revision
+comparisons passed: the RTL runs and the routed netlist runs each gave 19,456
+output pairs (38,912 symbols), bit-identical between the revisions. Each
+netlist ran the whole workload in 16 to 17 s, so no run was shortened.
+
+Revision B's run took 1600 s longer than revision A's. Its checks started in
+another order, and its timing group ended at 5762 s against 2689 s for
+revision A. The cause was not examined.
+
+The command's ``lock`` check was not applicable in the clone, because the
+locked limits lie outside the repository. The run was made without
+``--release``, so the release bars were not applied.
+
+Hand-off
+--------
+
+``make handoff`` then ran in the same tree and passed for both revisions,
+with twelve files and a manifest in each folder (*Release notes*, Hand-off
+files).
+
+Extra DRC rules
+---------------
+
+After both whole sign-offs, ``signoff run signoff/rsse_extra_drc.toml --only
+drc`` was started on each revision's release GDS, revision A in the release
+tree and revision B in its copy with ``-D revision=b``, each with its own
+``--out`` folder, beside a CI run. They had not ended when this record was
+written, so the extra rules are not judged.
+
+An earlier try
+--------------
+
+A first release run at commit ``0e03746``, whose flow, RTL and configuration
+are those of this commit, was ended by a restart of the machine during
+revision A's whole sign-off. Its layouts had the same DEF as runs 23 and B10,
+and every check that had finished had passed. Its logs were lost with the
+machine, so none of its figures are used here. An extra-rule DRC run that
+was started beside that whole sign-off was stopped by the machine's memory
+guard in its database step, with about 2 GB left, before it reached the
+extra rules. The extra rules are therefore run only when no whole sign-off
+runs.
