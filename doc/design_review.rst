@@ -139,6 +139,8 @@ C6   There was no make signoff, the requirement 7 comparison was  high     make 
                                                                            collects both revisions' views with both modes' constraints, the
                                                                            pin order and a scan chain description.
 C7   The kit's extra DRC rules had never run on this design.      low      Not closed. One run of signoff/rsse_extra_drc.toml per revision  Release run record
-                                                                           on the release GDS, started after both whole sign-offs, had not
-                                                                           ended at the release. The extra rules stay unjudged.
+                                                                           on the release GDS, after both whole sign-offs, was ended by the
+                                                                           machine running out of memory beside a CI run, with no verdict.
+                                                                           The extra rules stay unjudged and must run with the machine to
+                                                                           themselves.
 ==== ============================================================ ======== ================================================================ ============================================

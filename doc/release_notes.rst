@@ -101,10 +101,11 @@ acquisition    4035 label errors of 4608 against 32 allowed, with the carrier   
 
 Not run or not covered in this release:
 
-- The kit's extra DRC rules: one run per revision of
-  ``signoff/rsse_extra_drc.toml`` with ``--only drc`` was started on the
-  release GDS after both whole sign-offs, and had not ended when these notes
-  were written. The extra rules are not judged in this release.
+- The kit's extra DRC rules are not judged in this release. One run per
+  revision of ``signoff/rsse_extra_drc.toml`` with ``--only drc`` was
+  started on the release GDS after both whole sign-offs, beside a CI run,
+  and both were ended by the machine running out of memory, with no
+  verdict.
 - The sign-off's ``lock`` check needs the locked limits, which are kept
   outside the repository, and is not applicable in a fresh clone.
 - Scan capture has not been simulated. Only shift is.

@@ -100,10 +100,19 @@ Extra DRC rules
 ---------------
 
 After both whole sign-offs, ``signoff run signoff/rsse_extra_drc.toml --only
-drc`` was started on each revision's release GDS, revision A in the release
-tree and revision B in its copy with ``-D revision=b``, each with its own
-``--out`` folder, beside a CI run. They had not ended when this record was
-written, so the extra rules are not judged.
+drc`` was started at 11:30 on each revision's release GDS, revision A in the
+release tree and revision B in its copy with ``-D revision=b``, each with
+its own ``--out`` folder, beside a CI run of the landed commit. Each run
+read the layout, wrote the GDS that it checks, and started the extra rules
+as six parts side by side, each KLayout process taking 2 to 8 GB. From
+12:01 to 12:05 the kernel's out-of-memory killer ended both runs' sign-off
+processes and two of their KLayout parts, with 2 GB of the machine's 48 GB
+left. The remaining parts were then stopped by hand to keep the CI run
+alive. Neither run gave a verdict, so the extra rules are still not judged
+on either revision. The parts' partial reports were not read as a result.
+
+A later run must have the machine to itself: one revision at a time, with
+no CI or sign-off beside it.
 
 An earlier try
 --------------
