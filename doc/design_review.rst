@@ -128,10 +128,13 @@ C4   Two mutants survive the sign-off's mutant check: the compare low      The s
                                                                            found that starts a block before its turn arrives, and the sign-
                                                                            off's bench may not bind into the design. Both stay listed in
                                                                            the testbench's README.
-C5   CI took 85 minutes with its steps in series on 15 cores,     low      CI runs the function checks beside synthesis and the layout,     The CI log's step times
+C5   CI took 85 minutes with its steps in series on 15 cores,     low      CI runs the function checks beside synthesis and the layout,     The CI log's step times (README)
      against an aim of 30.                                                 proves the synthesized netlist as soon as synthesis ends, and
                                                                            runs the checks on the routed design in three lanes. Every step
                                                                            and its pass rule is kept, and each step's time is printed.
+                                                                           Still open: the one full run, beside two DRC runs, had its
+                                                                           routed-design step still in the sign-off's routing check after
+                                                                           75 minutes, so the 30-minute aim is not met.
 C6   There was no make signoff, the requirement 7 comparison was  high     make signoff builds and signs off both revisions from an empty   make signoff from a fresh clone at the
      one bench figure, and hand-off views existed for one                  build folder. make compare-revisions compares both revisions'    release (release run record)
      revision with one mode's constraints.                                 output streams at zero frequency gain bit for bit, on the RTL in
