@@ -132,9 +132,9 @@ C5   CI took 85 minutes with its steps in series on 15 cores,     low      CI ru
      against an aim of 30.                                                 proves the synthesized netlist as soon as synthesis ends, and
                                                                            runs the checks on the routed design in three lanes. Every step
                                                                            and its pass rule is kept, and each step's time is printed.
-                                                                           Still open: the one full run, beside two DRC runs, had its
-                                                                           routed-design step still in the sign-off's routing check after
-                                                                           75 minutes, so the 30-minute aim is not met.
+                                                                           Still open: the full run passed in 5603 s beside two DRC runs,
+                                                                           4688 s of it in the routed-design step, whose routing check
+                                                                           sets the time. The 30-minute aim is not met.
 C6   There was no make signoff, the requirement 7 comparison was  high     make signoff builds and signs off both revisions from an empty   make signoff from a fresh clone at the
      one bench figure, and hand-off views existed for one                  build folder. make compare-revisions compares both revisions'    release (release run record)
      revision with one mode's constraints.                                 output streams at zero frequency gain bit for bit, on the RTL in

@@ -126,3 +126,13 @@ was started beside that whole sign-off was stopped by the machine's memory
 guard in its database step, with about 2 GB left, before it reached the
 extra rules. The extra rules are therefore run only when no whole sign-off
 runs.
+
+CI beside it
+------------
+
+A CI run (``.ci/run``) of commit ``67d1120``, which differs from the release
+commit in documents only, ran from a fresh clone with an empty ``build/``
+from 11:30, beside the extra DRC runs. It passed, 13 steps passed and the
+acquisition and floorplan steps failed as listed, in 5603 s. Its
+routed-design step took 4688 s, and none of its processes was among those
+that the out-of-memory killer ended.
