@@ -134,7 +134,8 @@ C5   CI took 85 minutes with its steps in series on 15 cores,     low      CI ru
                                                                            and its pass rule is kept, and each step's time is printed.
                                                                            Still open: the full run passed in 5603 s beside two DRC runs,
                                                                            4688 s of it in the routed-design step, whose routing check
-                                                                           sets the time. The 30-minute aim is not met.
+                                                                           sets the time: its fifteen tiles run one after another for 57
+                                                                           minutes. The 30-minute aim is not met.
 C6   There was no make signoff, the requirement 7 comparison was  high     make signoff builds and signs off both revisions from an empty   make signoff from a fresh clone at the
      one bench figure, and hand-off views existed for one                  build folder. make compare-revisions compares both revisions'    release (release run record)
      revision with one mode's constraints.                                 output streams at zero frequency gain bit for bit, on the RTL in
