@@ -142,9 +142,10 @@ C6   There was no make signoff, the requirement 7 comparison was  high     make 
                                                                            CI and on the routed netlists in make signoff. make handoff
                                                                            collects both revisions' views with both modes' constraints, the
                                                                            pin order and a scan chain description.
-C7   The kit's extra DRC rules had never run on this design.      low      Not closed. One run of signoff/rsse_extra_drc.toml per revision  Release run record
-                                                                           on the release GDS, after both whole sign-offs, was ended by the
-                                                                           machine running out of memory beside a CI run, with no verdict.
-                                                                           The extra rules stay unjudged and must run with the machine to
-                                                                           themselves.
+C7   The kit's extra DRC rules had never run on this design.      low      Half closed. signoff/rsse_extra_drc.toml with --only drc passed  Release run record, extra DRC
+                                                                           on revision A's release GDS: 862 rules, zero markers, 3 h 49     rules
+                                                                           min. On revision B's GDS the rules are not judged: one run was
+                                                                           ended by the machine running out of memory beside a CI run, and
+                                                                           a second had not ended when the record was committed. Still
+                                                                           open for revision B.
 ==== ============================================================ ======== ================================================================ ============================================

@@ -101,11 +101,11 @@ acquisition    4035 label errors of 4608 against 32 allowed, with the carrier   
 
 Not run or not covered in this release:
 
-- The kit's extra DRC rules are not judged in this release. One run per
-  revision of ``signoff/rsse_extra_drc.toml`` with ``--only drc`` was
-  started on the release GDS after both whole sign-offs, beside a CI run,
-  and both were ended by the machine running out of memory, with no
-  verdict.
+- The kit's extra DRC rules are judged on revision A only. With
+  ``signoff/rsse_extra_drc.toml`` and ``--only drc`` on revision A's release
+  GDS they passed (862 rules, zero markers). On revision B's they are not
+  judged: a first run was ended by the machine running out of memory, and a
+  second had not ended when these notes were committed.
 - The sign-off's ``lock`` check needs the locked limits, which are kept
   outside the repository, and is not applicable in a fresh clone.
 - Scan capture has not been simulated. Only shift is.

@@ -114,6 +114,52 @@ on either revision. The parts' partial reports were not read as a result.
 A later run must have the machine to itself: one revision at a time, with
 no CI or sign-off beside it.
 
+Extra DRC rules, second attempt
+-------------------------------
+
+On the next day the release tree was checked out again at ``fe3f169`` over
+the release run's build folder, whose GDS files have the SHA-256 sums in the
+hand-off manifests (revision A ``9a7fa469...``, revision B ``961ba82d...``).
+
+**Revision A: pass.** ``signoff run signoff/rsse_extra_drc.toml --only drc``
+ran from 14:59 to 18:48 (wall time 3 h 49 min, the drc check 13,747 s, the
+largest single process 10.9 GB), alone until revision B's run started beside
+its last part (below). It checked that the GDS holds
+every shape and cell of the database, then ran 862 KLayout rules, against
+590 in the whole sign-off without the extra rules, as six extra-rule parts
+and three main-deck parts, four at a time and one core each. Every part
+ended with zero markers, and the verdict line was ``PASS drc 3 of 3 items
+passed`` under ``SIGNOFF PARTIAL``, as any ``--only`` run ends. The parts'
+times were:
+
+=============== ========== ======================================
+Part            Seconds    Rules
+=============== ========== ======================================
+extra 0         12,406     194 rules, the longest part
+extra 1          1,892     LU.a
+extra 2          4,582     LU.d
+extra 3          4,320     LU.d1
+extra 4          5,427     LU.c, LU.c1
+extra 5          2,775     93 rules
+front end        1,950     main deck, front-end tables
+back end         2,293     main deck, metal tables
+wells            1,233     main deck, well tables
+=============== ========== ======================================
+
+The SRAMs are black boxes in this check, as in the whole sign-off, and the
+density rules were not run. The memory of the four parts side by side and
+the sign-off process reached 31.6 GB of the machine's 48 GB.
+
+**Revision B: not finished.** Revision B's run was started at 17:40 in its
+copy with ``-D revision=b``, once revision A's run had one extra part left
+and 29.6 GB free. When revision B's four parts were running beside revision
+A's last part, free memory fell to 2.4 GB at 18:35, and revision B's run was
+stopped by hand, so that revision A's could end. It was started again at
+18:37 with ``-j 3``. Revision A's longest part alone took 3 h 27 min, so
+revision B's run could not end before this record was committed; how far it
+had got by then is given below. Revision B's extra rules are therefore still
+not judged. Its run needs about four hours with the machine to itself.
+
 An earlier try
 --------------
 

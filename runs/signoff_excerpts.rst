@@ -146,6 +146,28 @@ layout of the same run.
    figures: bench_zero_gain_differing_symbols=0 bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_startup_label_errors=4 bench_frequenc
    SIGNOFF PASS rsse-b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
+Extra DRC rules on revision A
+-----------------------------
+
+``signoff run signoff/rsse_extra_drc.toml --only drc`` on revision A's
+release GDS, in a checkout of commit ``fe3f169`` over the release run's build
+folder, from 14:59 to 18:48 on the day after the release run (*Run records*,
+Release run, Extra DRC rules). The log folder's path on the first line is
+left out, and the last line is cut at 160 characters. The item lines below
+the log are the texts of the check's items in its ``report.json``.
+
+::
+
+   signoff 1.6d: rsse-a-extra-drc (block, ihp-sg13g2); logs in ...
+   PASS  drc          3 of 3 items passed, 13747 s
+   SIGNOFF PARTIAL rsse-a-extra-drc (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossi
+
+   gds/wires  pass  0 shapes of the database are missing from the GDS
+   gds/cells  pass  0 cells differ between the GDS and the database
+   deck       pass  ran 862 KLayout rules; markers in .../drc
+   notes: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist,
+          RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's); density was not checked
+
 Whole run on layout run 18
 --------------------------
 
