@@ -160,6 +160,14 @@ revision B's run could not end before this record was committed; how far it
 had got by then is given below. Revision B's extra rules are therefore still
 not judged. Its run needs about four hours with the machine to itself.
 
+How far revision B's second run had got at 20:12, when this record was
+written: it had checked the GDS against the database (its drc folder began
+at 18:54) and started its first three parts at 19:03. Part extra 1 (LU.a)
+had ended with zero markers after 1,772 s. Parts extra 0 and extra 4 had run
+68 minutes, and extra 2 39 minutes, with no result yet. Parts extra 3 and
+extra 5 and the three main-deck parts had not started. No verdict is taken
+from this partial state.
+
 An earlier try
 --------------
 
