@@ -148,9 +148,12 @@ gds: $(FINAL)/rsse.def $(FINAL)/rsse.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
 
-$(FINAL)/rsse.gds: $(RESULTS)/6_final.gds
+# The stream-out dates the library and every cell with the time of the build.
+# The copy that sign-off and the hand-off read has those dates cleared, so two
+# builds of the same DEF give the same file and the same SHA-256.
+$(FINAL)/rsse.gds: $(RESULTS)/6_final.gds scripts/gds_dates.py
 	mkdir -p $(@D)
-	cp $< $@
+	python3 scripts/gds_dates.py clear $< $@
 
 # Hand-off views
 # A timing model for each corner, the abstract with the L outline, and the
