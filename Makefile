@@ -35,7 +35,7 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 STAGE_SECTIONS := Floorplan|Placement|Clock tree|Routing|Finishing
 
-.PHONY: all floorplan place cts route eco final gds views picture routed-picture power-sources check-pins check-floorplan clean-layout FORCE
+.PHONY: all floorplan place cts route eco final gds parasitics final-timing views picture routed-picture power-sources check-pins check-floorplan clean-layout FORCE
 
 all: gds views
 
@@ -81,7 +81,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
 	$(call digest,$<,flow/eco.tcl,)
 
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
-	$(call digest,$<,flow/final_timing.tcl,Finishing)
+	$(call digest,$<,,Finishing)
 
 # Netlist and constraints
 $(RESULTS)/1_synth.odb: $(STAMPS)/import.sum
@@ -155,29 +155,96 @@ $(FINAL)/rsse.gds: $(RESULTS)/6_final.gds scripts/gds_dates.py
 	mkdir -p $(@D)
 	python3 scripts/gds_dates.py clear $< $@
 
+# Final extraction
+# The finished layout is extracted again, from the final DEF, as sign-off
+# extracts it (flow/extract.tcl), and each corner's file scales its
+# capacitance as sign-off does: 1.12 at the slow corner, 0.88 at the fast one.
+# The final report, the views and the hand-off read these files.
+FINAL_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+parasitics: $(foreach corner,slow typ fast,$(FINAL)/rsse_$(corner).spef)
+$(FINAL)/rsse.spef: $(FINAL)/rsse.def flow/extract.tcl
+	LEF_FILES="$(PLATFORM_LEFS)" DEF=$< RCX_RULES=$(FINAL_RCX_RULES) SPEF=$@.partial \
+	  openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl
+	mv $@.partial $@
+
+$(FINAL)/rsse_%.spef: $(FINAL)/rsse.spef
+	test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" = 1 || { echo "parasitics: $< has no single *C_UNIT 1 PF line"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.partial
+	test "$$(grep -c '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.partial)" = 1
+	mv $@.partial $@
+
+# Final timing report
+# One session for each mode and corner, as sign-off times them, with the cell
+# Liberty that sign-off reads: the flow platform's copy of the kit's standard
+# cells (flow/final_timing.tcl). The layout itself was built with the kit's
+# own copy, whose newer revision times slower. Each session also writes that
+# mode's hand-off constraints for its corner. The summary has one line for each
+# mode, corner and check.
+SIGNOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TIMING_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+  fast:fast_1p32V_m40C:fast_1p32V_m55C
+TIMING_MODES := func shift
+TIMING_DIR := $(REPORTS)/final_timing
+corner_libs = $(SIGNOFF_CELL_LIBS)/sg13g2_stdcell_$(2).lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$(3).lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(3).lib
+
+final-timing: $(TIMING_DIR)/summary.txt
+$(TIMING_DIR)/summary.txt: $(RESULTS)/6_final.odb $(foreach corner,slow typ fast,$(FINAL)/rsse_$(corner).spef) \
+    flow/final_timing.tcl $(foreach mode,$(TIMING_MODES),constraints/$(mode).sdc)
+	rm -rf $(TIMING_DIR) && mkdir -p $(TIMING_DIR)
+	for mode in $(TIMING_MODES); do for view in $(TIMING_CORNERS); do \
+	  IFS=: read corner cells srams <<< "$$view"; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT_DIR=$(TIMING_DIR) \
+	  TIMING_LIB_FILES="$(call corner_libs,,$$cells,$$srams)" TIMING_SPEF=$(FINAL)/rsse_$$corner.spef \
+	  TIMING_SDC=constraints/$$mode.sdc HANDOFF_SDC=$(TIMING_DIR)/rsse_$${mode}_$$corner.sdc \
+	  DATABASE=$(RESULTS)/6_final.odb $(LAYOUT_SHELL) flow/final_timing.tcl > $(TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  awk -v mode=$$mode -v corner=$$corner '$$1 == "worst" {print mode, corner, $$2, $$3}' \
+	    $(TIMING_DIR)/$${mode}_$$corner.txt; \
+	done; done > $@.partial
+	test "$$(wc -l < $@.partial)" = $$((2 * $(words $(TIMING_MODES)) * $(words $(TIMING_CORNERS))))
+	mv $@.partial $@
+	cat $@
+
+# Router's final timing against sign-off's, endpoint by endpoint
+# SIGNOFF_OUT names a sign-off run folder of this layout that holds its timing
+# check (signoff run ... --only slack --out DIR), and COMPARE_LABEL the run
+# that the fragment describes.
+COMPARE_DIR := $(REPORTS)/compare_final_timing
+.PHONY: compare-final-timing
+compare-final-timing: $(RESULTS)/6_final.odb $(foreach corner,slow fast,$(FINAL)/rsse_$(corner).spef)
+	test -d "$(SIGNOFF_OUT)/timing" || { echo "compare-final-timing: SIGNOFF_OUT names no sign-off run with a timing check"; exit 1; }
+	rm -rf $(COMPARE_DIR)
+	python3 scripts/compare_final_timing.py --results $(RESULTS) --final $(FINAL) --signoff $(SIGNOFF_OUT) \
+	  --kit-cells $(KIT_LIBS)/sg13g2_stdcell/lib --signoff-cells $(SIGNOFF_CELL_LIBS) \
+	  --srams $(KIT_LIBS)/sg13g2_sram/lib --layout-shell "$(LAYOUT_SHELL)" --work $(COMPARE_DIR) \
+	  --label "$(COMPARE_LABEL)" --output $(COMPARE_DIR).rst
+
 # Hand-off views
 # A timing model for each corner, the abstract with the L outline, and the
-# final netlist, parasitics and constraints.
+# final netlist, parasitics and constraints. The models come from the same
+# Liberty and corner parasitics as the final report.
 VIEWS := $(OUTPUTS)views
-KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-VIEW_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
-  fast:fast_1p32V_m40C:fast_1p32V_m55C
 
 views: $(VIEWS)/rsse.lef
-$(VIEWS)/rsse.lef: $(RESULTS)/6_final.def flow/views.tcl
-	mkdir -p $(VIEWS)
-	for view in $(VIEW_CORNERS); do \
+$(VIEWS)/rsse.lef: $(RESULTS)/6_final.def flow/views.tcl $(TIMING_DIR)/summary.txt
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for view in $(TIMING_CORNERS); do \
 	  IFS=: read corner cells srams <<< "$$view"; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) BLOCK_SDC=$(SDC) \
-	  VIEW_LIB_FILES="$(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib \
-	    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$$srams.lib \
-	    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$$srams.lib" \
-	  DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_LIB_FILES="$(call corner_libs,,$$cells,$$srams)" \
+	  DATABASE=$(RESULTS)/6_final.odb SPEF=$(FINAL)/rsse_$$corner.spef \
 	    $(LAYOUT_SHELL) flow/views.tcl || exit 1; \
+	  cp $(FINAL)/rsse_$$corner.spef $(VIEWS)/rsse_$$corner.spef; \
+	  for mode in $(TIMING_MODES); do cp $(TIMING_DIR)/rsse_$${mode}_$$corner.sdc $(VIEWS)/; done; \
 	done
 	cp $(RESULTS)/6_final.v $(VIEWS)/rsse.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rsse.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/rsse.sdc
 	python3 scripts/pin_order.py $(RESULTS)/6_final.def $(VIEWS)/rsse.pin_order
 
 # Pins against the frozen pin order
@@ -189,21 +256,18 @@ check-pins: $(VIEWS)/rsse.lef
 
 # Hand-off of both revisions
 # Each revision's folder gets the GDS, the abstract, the timing models, both
-# netlists, the parasitics, both modes' constraints, the frozen pin order, a
-# scan chain description and a manifest. It reads finished builds and builds
-# nothing. Revision B's files are taken from its copy and that copy's build,
+# netlists, each corner's parasitics, each mode's constraints for each corner,
+# the frozen pin order, a scan chain description and a manifest. It reads
+# finished builds and builds nothing, and fails when a file that a tool reads
+# names a path outside the folder. Revision B's files are taken from its copy and that copy's build,
 # so this runs from the top only. The outline is the frozen die and its
 # northeast notch, in um.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUTLINE_UM := 3258.72 2411.64 696.00 1239.84
 HANDOFF_BUILD_a := build
 HANDOFF_BUILD_b := $(REVB_DIR)/build
-HANDOFF_TREE_a :=
-HANDOFF_TREE_b := $(REVB_SOURCE)/
 HANDOFF_MAKE_a := make
 HANDOFF_MAKE_b := make -C $(REVB_SOURCE)
-HANDOFF_SDC_a := committed
-HANDOFF_SDC_b := make revb-source
 handoff_path = $(patsubst build/%,$(HANDOFF_BUILD_$(1))/%,$(2))
 
 .PHONY: handoff handoff-a handoff-b
@@ -211,12 +275,25 @@ handoff: handoff-a handoff-b
 
 handoff-a handoff-b: handoff-%:
 	python3 scripts/handoff.py --revision $(subst a,A,$(subst b,B,$*)) --folder $(HANDOFF_DIR)/revision_$* \
-	  --make "$(HANDOFF_MAKE_$*)" --constraints-source "$(HANDOFF_SDC_$*)" \
+	  --make "$(HANDOFF_MAKE_$*)" \
 	  --gds $(call handoff_path,$*,$(FINAL)/rsse.gds) --final-netlist $(call handoff_path,$*,$(FINAL)/rsse.v) \
 	  --views $(call handoff_path,$*,$(VIEWS)) --synth $(call handoff_path,$*,$(SYNTH_DIR)/rsse.v) \
 	  --layout-synth $(call handoff_path,$*,$(RESULTS)/1_2_yosys.v) \
 	  --scan-report $(call handoff_path,$*,$(REPORTS)/scan_chains.txt) \
-	  --constraints $(HANDOFF_TREE_$*)constraints --pin-order flow/pin_order.txt --outline $(HANDOFF_OUTLINE_UM)
+	  --pin-order flow/pin_order.txt --outline $(HANDOFF_OUTLINE_UM)
+
+# The hand-off folders as a chip team reads them
+# A plain timing session for each revision, mode and corner, with no project
+# file, beside sign-off's figures of the same layouts (SIGNOFF_REPORT_A and
+# SIGNOFF_REPORT_B name the report.json of sign-off runs with their timing
+# check), with the cell Liberty that sign-off reads and with the kit's own.
+.PHONY: handoff-sta
+handoff-sta:
+	python3 scripts/handoff_sta.py --revision A $(HANDOFF_DIR)/revision_a $(SIGNOFF_REPORT_A) \
+	  --revision B $(HANDOFF_DIR)/revision_b $(SIGNOFF_REPORT_B) \
+	  --signoff-cells $(SIGNOFF_CELL_LIBS) --kit-cells $(KIT_LIBS)/sg13g2_stdcell/lib \
+	  --srams $(KIT_LIBS)/sg13g2_sram/lib --work build/handoff-sta --label "$(HANDOFF_STA_LABEL)" \
+	  --output build/handoff-sta.rst
 
 # Supply feed points for sign-off
 # Sign-off feeds each rail where the chip's assumed TopMetal2 straps cross the

@@ -94,4 +94,3 @@ export HOLD_SLACK_MARGIN = 0.1
 # because they break Metal1 spacing beside the rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

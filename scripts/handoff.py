@@ -13,6 +13,7 @@ import subprocess
 import sys
 
 CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
 AREA_TOLERANCE_UM2 = 0.01
 SIZE_TOLERANCE_UM = 0.005
 
@@ -153,19 +154,52 @@ def hash_file(path):
     return os.path.getsize(path), digest.hexdigest()
 
 
+# A path that leaves the folder: an absolute path of two parts or more, or a
+# step up or home, at the start of a word
+OUTSIDE_PATH = re.compile(rb"""(?:^|(?<=[\s"'{(=,]))(?:/[A-Za-z0-9_.+-]+/[A-Za-z0-9_.+/-]*|\.\./|~/)""", re.M)
+# A constraint command that reads another file
+READS_FILE = re.compile(rb"^\s*(?:source|include|read_sdc|read_liberty|read_verilog|package\s+require|load)\b", re.M)
+
+
+def check_self_contained(folder, skip):
+    """Every file that a tool reads names no file outside the folder."""
+    found = []
+    for name in sorted(os.listdir(folder)):
+        if name in skip:
+            continue
+        path = f"{folder}/{name}"
+        with open(path, "rb") as reader:
+            offset = 0
+            tail = b""
+            while True:
+                chunk = reader.read(1 << 24)
+                if not chunk:
+                    break
+                text = tail + chunk
+                # The last line may go on in the next chunk
+                cut = text.rfind(b"\n") + 1 if len(chunk) == 1 << 24 else len(text)
+                for pattern in (OUTSIDE_PATH, READS_FILE) if name.endswith(".sdc") else (OUTSIDE_PATH,):
+                    for match in pattern.finditer(text, 0, cut):
+                        line = text.count(b"\n", 0, match.start()) + offset + 1
+                        found.append(f"{name}:{line}: {match.group(0).decode(errors='replace').strip()}")
+                offset += text.count(b"\n", 0, cut)
+                tail = text[cut:]
+    if found:
+        raise HandoffError(f"{len(found)} references outside the folder, first ones:\n  "
+                           + "\n  ".join(found[:8]))
+    say(f"no file in {folder} names a path outside it")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--make", required=True, help="make command that built this revision")
-    parser.add_argument("--constraints-source", required=True,
-                        help="what wrote the constraint files, for the manifest")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--synth", required=True)
     parser.add_argument("--layout-synth", required=True, help="the netlist that the layout read")
-    parser.add_argument("--constraints", required=True)
     parser.add_argument("--scan-report", required=True)
     parser.add_argument("--pin-order", required=True, help="frozen pin order")
     parser.add_argument("--outline", required=True, type=float, nargs=4,
@@ -182,9 +216,12 @@ def main():
     ] + [
         ("rsse.v", f"{views}/rsse.v", f"{make} views"),
         ("rsse_synth.v", args.synth, f"{make} synth"),
-        ("rsse.spef", f"{views}/rsse.spef", f"{make} views"),
-        ("rsse_func.sdc", f"{args.constraints}/func.sdc", args.constraints_source),
-        ("rsse_shift.sdc", f"{args.constraints}/shift.sdc", args.constraints_source),
+    ] + [
+        (f"rsse_{corner}.spef", f"{views}/rsse_{corner}.spef", f"{make} views") for corner in CORNERS
+    ] + [
+        (f"rsse_{mode}_{corner}.sdc", f"{views}/rsse_{mode}_{corner}.sdc", f"{make} views")
+        for mode in MODES for corner in CORNERS
+    ] + [
         ("rsse.pin_order", args.pin_order,
          f"committed at RTL freeze, equal to {views}/rsse.pin_order from {make} views"),
     ]
@@ -230,6 +267,10 @@ def main():
         size, digest = hash_file(f"{staging}/{scan_name}")
         rows.append((scan_name, size, digest, f"{args.scan_report} and {args.final_netlist}",
                      " ".join(scan_command)))
+
+        # The GDS is binary, and the manifest gives each file's source in the
+        # project, which no tool reads
+        check_self_contained(staging, {"rsse.gds"})
 
         with open(f"{staging}/MANIFEST.csv", "w", newline="") as handle:
             writer = csv.writer(handle)
