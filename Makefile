@@ -332,6 +332,13 @@ $(OUTPUTS)rsse.png: $(PICTURE_DEF) scripts/picture.tcl
 	DEF=$< IMAGE=$@ LEF_FILES="$(PLATFORM_LEFS)" QT_QPA_PLATFORM=offscreen SHOW_ROUTING=0 \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 
+# The README's picture: the routed picture with its colours cut to 32, which
+# keeps it near 140 kB at 1000 pixels wide (ImageMagick)
+.PHONY: readme-picture
+readme-picture: $(OUTPUTS)rsse_routed.png
+	convert $< -colors 32 PNG8:doc/layout.png
+	@echo "readme-picture: doc/layout.png from $(FINAL)/rsse.def, $$(stat -c %s doc/layout.png) bytes"
+
 clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(STAMPS) $(LAYOUT_DIR)/logs/ihp-sg13g2/rsse/$(LAYOUT_VARIANT) \
 	  $(LAYOUT_DIR)/objects/ihp-sg13g2/rsse/$(LAYOUT_VARIANT) \

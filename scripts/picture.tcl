@@ -16,5 +16,10 @@ set image_args {}
 foreach layer $hidden {
   lappend image_args -display_option [list Layers/$layer false]
 }
-puts "picture: writing $::env(IMAGE)"
-save_image -width 1600 {*}$image_args $::env(IMAGE)
+# The README's picture is drawn about 1000 pixels wide, which keeps it small
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+puts "picture: writing $::env(IMAGE), $width pixels wide"
+save_image -width $width {*}$image_args $::env(IMAGE)
