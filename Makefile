@@ -159,7 +159,8 @@ $(FINAL)/rsse.gds: $(RESULTS)/6_final.gds scripts/gds_dates.py
 # The finished layout is extracted again, from the final DEF, as sign-off
 # extracts it (flow/extract.tcl), and each corner's file scales its
 # capacitance as sign-off does: 1.12 at the slow corner, 0.88 at the fast one.
-# The final report, the views and the hand-off read these files.
+# Their date is left empty, so that a rebuild gives the same files. The final
+# report, the views and the hand-off read these files.
 FINAL_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ := 1
@@ -173,7 +174,8 @@ $(FINAL)/rsse.spef: $(FINAL)/rsse.def flow/extract.tcl
 
 $(FINAL)/rsse_%.spef: $(FINAL)/rsse.spef
 	test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" = 1 || { echo "parasitics: $< has no single *C_UNIT 1 PF line"; exit 1; }
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.partial
+	test "$$(grep -c '^\*DATE ' $<)" = 1 || { echo "parasitics: $< has no single *DATE line"; exit 1; }
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' -e 's/^\*DATE .*/*DATE ""/' $< > $@.partial
 	test "$$(grep -c '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.partial)" = 1
 	mv $@.partial $@
 
