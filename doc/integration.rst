@@ -105,26 +105,34 @@ into ``build/handoff/`` (``revision_a`` and ``revision_b``). Set
 ``HANDOFF_DIR`` to write them elsewhere. It builds nothing. It reads revision
 A's finished build (``make gds views``) and revision B's, which is built in
 its patched copy (``make revb-source``, then ``make -C build/revb/src gds
-views``), and takes revision B's constraints from that copy.
+views``).
 
-========================= ================================================================ ===========================================
-File                      Contents                                                         Made by
-========================= ================================================================ ===========================================
-``rsse.gds``              the final layout, with metal fill on every layer but TopMetal2   ``make gds``
-``rsse.lef``              abstract: the L as its OVERLAP outline, signal pins on Metal2    ``make views`` (``flow/views.tcl``)
-                          and Metal3, supply pins on TopMetal1, obstructions cut to the L
-``rsse_slow.lib``         timing model at slow, 1.08 V, 125 C                              ``make views``
-``rsse_typ.lib``          timing model at typical, 1.20 V, 25 C                            ``make views``
-``rsse_fast.lib``         timing model at fast, 1.32 V, -40 C (SRAMs at their -55 C view)  ``make views``
-``rsse.v``                final netlist, with the scan chains                              ``make views``, a copy of the final netlist
-``rsse_synth.v``          synthesized netlist that the layout read, before scan stitching  ``make synth``
-``rsse.spef``             parasitics extracted from the final layout                       ``make views``
-``rsse_func.sdc``         functional mode constraints, as signed off                       ``constraints/func.sdc``
-``rsse_shift.sdc``        scan shift constraints, as signed off                            ``constraints/shift.sdc``
-``rsse.pin_order``        the frozen pin order                                             ``flow/pin_order.txt``
-``rsse_scan_chains.txt``  scan chain description                                           ``scripts/scan_description.py``
-``MANIFEST.csv``          every file above with its size, SHA-256, source and command      ``scripts/handoff.py``
-========================= ================================================================ ===========================================
+============================ ================================================================ ===========================================
+File                         Contents                                                         Made by
+============================ ================================================================ ===========================================
+``rsse.gds``                 the final layout, with metal fill on every layer but TopMetal2;  ``make gds`` (``scripts/gds_dates.py``)
+                             its library and cell dates are zero, so a rebuild of the same
+                             DEF gives the same file
+``rsse.lef``                 abstract: the L as its OVERLAP outline, signal pins on Metal2    ``make views`` (``flow/views.tcl``)
+                             and Metal3, supply pins on TopMetal1, obstructions cut to the L
+``rsse_slow.lib``            timing model at slow, 1.08 V, 125 C                              ``make views``
+``rsse_typ.lib``             timing model at typical, 1.20 V, 25 C                            ``make views``
+``rsse_fast.lib``            timing model at fast, 1.32 V, -40 C (SRAMs at their -55 C view)  ``make views``
+``rsse.v``                   final netlist, with the scan chains                              ``make views``, a copy of the final netlist
+``rsse_synth.v``             synthesized netlist that the layout read, before scan stitching  ``make synth``
+``rsse_slow.spef``           parasitics of the final layout at the slow corner                ``make parasitics`` (``flow/extract.tcl``)
+``rsse_typ.spef``            the same extraction at the typical corner                        ``make parasitics``
+``rsse_fast.spef``           the same extraction at the fast corner                           ``make parasitics``
+``rsse_func_slow.sdc``       functional mode constraints at the slow corner, as signed off    ``make final-timing`` (``flow/final_timing.tcl``)
+``rsse_func_typ.sdc``        the same at the typical corner                                   ``make final-timing``
+``rsse_func_fast.sdc``       the same at the fast corner                                      ``make final-timing``
+``rsse_shift_slow.sdc``      scan shift constraints at the slow corner, as signed off         ``make final-timing``
+``rsse_shift_typ.sdc``       the same at the typical corner                                   ``make final-timing``
+``rsse_shift_fast.sdc``      the same at the fast corner                                      ``make final-timing``
+``rsse.pin_order``           the frozen pin order                                             ``flow/pin_order.txt``
+``rsse_scan_chains.txt``     scan chain description                                           ``scripts/scan_description.py``
+``MANIFEST.csv``             every file above with its size, SHA-256, source and command      ``scripts/handoff.py``
+============================ ================================================================ ===========================================
 
 Before it copies anything, the target checks that every input exists and is
 not empty, that the layout's pin order equals the frozen one, that the
@@ -133,20 +141,57 @@ abstract's OVERLAP boxes cover exactly the frozen L (a die of 3258.72 x
 obstruction reaches into the notch, that each Liberty file names its corner,
 that the views' netlist equals the final netlist, and that the synthesized
 netlist is the one that the layout read. The scan chain description then
-traces every chain through the final netlist. If any check fails, the target
-stops and copies nothing. A folder is filled under the name
+traces every chain through the final netlist. Last, every file that a tool
+reads (all but the GDS and the manifest) is searched for a path outside the
+folder: an absolute path, a step up (``../``) or a home (``~/``), and in the
+constraints any command that reads another file. If any check fails, the
+target stops and keeps nothing. A folder is filled under the name
 ``revision_X.partial`` and renamed only when it is complete, which is why
 the manifest's command for the scan chain description names that folder.
 You can verify a copy against the manifest with ``sha256sum``.
 
-The constraints source the sign-off command's SDC helper
-(``/opt/signoff/sdc.tcl``), which places the port budgets at the mean clock
-arrival at the block's registers. At chip level, provide that helper or
-replace the two lines that set ``core`` and ``ring`` with your own clock
-reference. The timing models were written from ``constraints/func.sdc``
-without its driving cells, because the chip adds its own. The flow's own
-``views/rsse.sdc`` is not handed over, because it leaves ``scan_en`` free
-for the flow's hold repair.
+Timing the block
+~~~~~~~~~~~~~~~~
+
+The folder is read with the kit alone. A plain session in OpenSTA's ``sta``
+reads each corner's cell and SRAM Liberty, ``rsse.v`` (``link_design
+rsse``), that corner's constraints of one mode and then that corner's
+parasitics; ``check_setup`` finds nothing. ``scripts/handoff_sta.tcl`` is
+such a session, and ``make handoff-sta`` runs it for both revisions, both
+modes, and the slow and fast corners (Run records, Final timing against
+sign-off).
+
+- **Constraints per corner.** The port budgets count from the mean clock
+  arrival at the block's registers. Sign-off finds the register nearest that
+  mean in each mode and corner and uses its clock pin as the budgets'
+  ``-reference_pin``, so each mode comes as three files, one per corner, with
+  that pin written in. Use the file of the corner that you time. The files
+  are plain SDC with Tcl variables and lists, and they set propagated clocks.
+  The committed ``constraints/`` stay as they are for the flow and
+  sign-off, which compute the pin in their own sessions.
+- **Parasitics per corner.** Sign-off extracts the final layout once, with
+  the kit's OpenRCX rules, and times the slow corner with every capacitance
+  times 1.12 and the fast corner times 0.88. The three SPEF files are that one
+  extraction with ``*C_UNIT`` of 1.12, 1 and 0.88 pF; resistances are not
+  scaled. Their ``*DATE`` is empty.
+- **Cell Liberty.** Sign-off times the standard cells with the ORFS
+  platform's copy of the kit's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/
+  lib``), which is revision 0.1.3 of the cells' timing. The kit's own folder
+  (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``) holds revision 0.1.4,
+  which adds pin capacitance ranges and times these layouts slower: up to
+  0.116 ns less func setup slack, 0.30 ns less shift setup slack (of over
+  12 ns), 0.06 ns less hold slack at the slow corner and 0.021 ns less at the
+  fast corner; revision B's worst func setup falls from +0.036 to +0.001 ns. Every figure stays positive, but a chip timed with revision 0.1.4 has
+  almost no setup margin left in revision B. The layout itself was built with
+  revision 0.1.4. The SRAMs' Liberty is the kit's in both cases.
+- **Antenna diodes.** The netlist leaves out the physical-only cells, as
+  sign-off's does, so a timing session warns that the parasitics name two or
+  three antenna diodes (``ANTENNA_1`` to ``ANTENNA_3``) that it cannot find.
+  Their pin capacitance is then left out.
+
+The timing models were written in one session per corner from
+``constraints/func.sdc`` without its driving cells, because the chip adds its
+own, with the same Liberty and corner parasitics as sign-off.
 
 The pin order file has two comment lines and then one pin per line:
 

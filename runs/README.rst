@@ -66,7 +66,11 @@ frozen outline, built from ``eco/revision_b.patch``. Runs 19 to 23 and B8 to
 B11 are built from the RTL with the sine table filled (RTL change after
 freeze, below), and from run B7 on the flow times the slow and fast corners
 at sign-off's capacitance scaling, so their slack reads up to 0.24 ns below
-sign-off's. Runs 23 and B10 are the release layouts; their overflow is the
+sign-off's. The WNS and hold in this table are the router's own final report,
+which times with the kit folder's cell Liberty and the router's extraction;
+the cause of its distance from sign-off, and the final report that now
+agrees with sign-off within 0.003 ns on runs 23 and B10, are in
+`20_final_timing.rst`_. Runs 23 and B10 are the release layouts; their overflow is the
 global router's last count. The logs of runs 22, B8, B9 and B11 were not
 kept, so their DRC count is not given, and utilization was not measured on
 B8 and B9. The
@@ -104,4 +108,5 @@ outline and pins.
 .. _17_cell_area.rst: 17_cell_area.rst
 .. _18_corner_scaling.rst: 18_corner_scaling.rst
 .. _19_release.rst: 19_release.rst
+.. _20_final_timing.rst: 20_final_timing.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst
