@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 of ``rsse`` is commit ``RELEASE_COMMIT``. It changes no RTL, no
+constraint and no layout: the final DEFs of its build have the MD5 of
+release 1.0's (revision A ``a94e2c9b1f4be267232881b9be679f3d``, run 23;
+revision B ``48fcefb041f99a42e50585675830bb82``, run B10), so release 1.0's
+whole sign-offs stand for it. Release 1.0 stays buildable from commit
+``fe3f169``.
+
+What changed since 1.0:
+
+- **Final timing that agrees with sign-off.** The flow's final report read
+  up to 0.24 ns of setup below sign-off's. The cause was the kit folder's
+  cell Liberty (revision 0.1.4, where sign-off reads the flow platform's
+  0.1.3) and the router's own extraction. ``make parasitics`` now extracts
+  the final DEF as sign-off does, and ``make final-timing`` times each mode
+  and corner as sign-off does: all 24 figures of each revision lie within
+  0.003 ns of sign-off's. The views are written from the same inputs (*Run
+  records*, Final timing against sign-off).
+- **Hand-off that reads alone.** Each mode's constraints come per corner,
+  with the clock reference pins written in and no file sourced; the
+  parasitics come per corner as sign-off scales them; ``make handoff`` fails
+  when a file names a path outside the folder. Plain ``sta`` sessions on
+  both folders agree with sign-off within 0.0014 ns, with ``check_setup``
+  clean. The integration notes say what the kit folder's Liberty does to the
+  margins (*Integration notes*, Timing the block).
+- **Repeatable GDS.** The GDS step clears the build's dates from the
+  library and cell records. Two builds of each DEF give the same SHA-256,
+  and each revision's GDS is release 1.0's byte for byte but for those dates
+  (*Run records*, Release 1.0.1).
+- **Revision B's extra DRC rules.** DRC_B_NOTE
+- **README picture** 1000 pixels wide in 32 colours, 139 kB in place of 2.6
+  MB.
+- The testbench files and the cases under ``tests/cases/`` are now compared
+  by sign-off's ``lock`` check with the locked copies; they are equal.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` at commit ``HANDOFF_COMMIT`` (whose files other than
+documents and run records are those of the release commit) wrote both
+folders, each with eighteen files and its ``MANIFEST.csv`` (SHA-256
+``30a27b6a878e...`` for revision A and ``b48380cd2407...`` for revision B).
+
+======================== ============================== ==============================
+File                     Revision A, SHA-256 (first 12) Revision B, SHA-256 (first 12)
+======================== ============================== ==============================
+``rsse.gds``             ``634d63c0d793``               ``af7464ff6e63``
+``rsse.lef``             ``f701eef29d7c``               ``95f7918eb5b9``
+``rsse_slow.lib``        ``e588469e93aa``               ``50e3799020fe``
+``rsse_typ.lib``         ``f94d1a0c6ec1``               ``d3288dd02d86``
+``rsse_fast.lib``        ``f3b74c05ec4a``               ``42ddb6f52039``
+``rsse.v``               ``4fe9b2cd8f4c``               ``db4f9524688e``
+``rsse_synth.v``         ``1713e306b7f1``               ``4030fa3bb053``
+``rsse_slow.spef``       ``0c92cda7b6b6``               ``aaf0a7b3e66b``
+``rsse_typ.spef``        ``f83f6c5fd55f``               ``7fcbeb85aba6``
+``rsse_fast.spef``       ``e2e87e411cd7``               ``0d0c37d249e9``
+``rsse_func_slow.sdc``   ``d144e8b15d73``               ``1768d3fc49be``
+``rsse_func_typ.sdc``    ``2e7887d57c63``               ``0f56bdb8359c``
+``rsse_func_fast.sdc``   ``e9121da658ec``               ``eaa93a00b918``
+``rsse_shift_slow.sdc``  ``82573d297acf``               ``08deaafad815``
+``rsse_shift_typ.sdc``   ``f7d4396753cf``               ``ab80cf725fc9``
+``rsse_shift_fast.sdc``  ``857ec0ad1706``               ``8f43c7b03085``
+``rsse.pin_order``       ``c6db601b7493``               ``c6db601b7493``
+``rsse_scan_chains.txt`` ``f333c6563ce0``               ``8f07dc81f59e``
+======================== ============================== ==============================
+
+Against release 1.0: the abstract, both netlists, the pin order and the scan
+chain description are unchanged. The GDS differs only in its dates. The
+timing models changed, since they now use sign-off's Liberty and
+extraction. ``rsse.spef``, ``rsse_func.sdc`` and ``rsse_shift.sdc`` are
+replaced by the per-corner files.
+
+Still open
+~~~~~~~~~~
+
+- ``floorplan`` and ``acquisition`` stay in ``signoff/pending`` as in
+  release 1.0.
+- The timing ECO stage still times with the router's extraction and the kit
+  folder's Liberty, so it repairs against a view up to 0.4 ns more
+  pessimistic than sign-off's. Changing it changes the layout, so it waits
+  for the next layout release.
+- With the kit folder's cell Liberty (revision 0.1.4) in place of sign-off's,
+  revision B's worst func setup is +0.001 ns.
+- The CI time (review row C5) is as in release 1.0.
+
 Release 1.0
 -----------
 
@@ -12,13 +99,13 @@ layout run B10, built by make from ``eco/revision_b.patch`` in a copy and
 placed and routed in revision A's frozen outline with the same pins. The
 release run is recorded in *Run records*, Release run.
 
-The commits after the release commit change documents, run records and the
-list of open items (``signoff/pending``) only. Nothing under ``rtl/``,
+The commits after the release commit up to ``bf37f76`` change documents, run
+records and the list of open items (``signoff/pending``) only. Nothing under ``rtl/``,
 ``constraints/``, ``flow/``, ``eco/``, ``tools/`` or ``scripts/``, and no
 sign-off configuration or limit, differs from the release commit.
 
 Sign-off
---------
+~~~~~~~~
 
 ========================= ================================== ==================================
 Item                      Revision A                         Revision B
@@ -41,7 +128,7 @@ and holds revision B to its own goals: no symbol differs at zero frequency
 gain, and at most 32 label errors in the frequency case.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes ``build/handoff/revision_a`` and
 ``build/handoff/revision_b``. Each holds the same twelve files and a
@@ -73,7 +160,7 @@ the GDS is not repeatable byte for byte. The cause was not examined, and
 the hashes above hold for this run's files only.
 
 Targets met
------------
+~~~~~~~~~~~
 
 Both revisions meet the core clock at 125 MHz with the specification's
 uncertainties in the functional and scan shift modes at every corner, the
@@ -84,7 +171,7 @@ clean DRC (main rules) and LVS. Revision B's output equals revision A's bit
 for bit at zero frequency gain. The figures are in the README's table.
 
 Open items
-----------
+~~~~~~~~~~
 
 These stay in ``signoff/pending``:
 
