@@ -202,7 +202,7 @@ revision 0.1.4:
 With sign-off's Liberty the hand-off reads sign-off's figures within
 0.0014 ns. The check fails when it should: given revision A's folder against
 revision B's sign-off figures, it ended with exit 1 and
-``Hand-off figures more than 0.03 ns from sign-off's: 12.`` (revision A's
+``Hand-off figures more than 0.03 ns from sign-off's: 6.`` (revision A's
 func setup at the slow corner, +0.1843 ns, against +0.0362 ns). With the kit folder's revision 0.1.4 every figure is lower, by up
 to 0.116 ns of func setup and 0.30 ns of shift setup (whose slack is over
 12 ns), 0.06 ns of slow-corner hold and 0.021 ns of fast-corner hold;
