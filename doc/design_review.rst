@@ -7,8 +7,9 @@ specification, and the last column names the test or run that shows the fix.
 Bench runs are named by their plusargs (see the testbench's README).
 
 The second group of cases came from a later reading of the plan, the third
-from the reference model and the trial synthesis, and the fourth from a
-reading of the landed design. Their status is
+from the reference model and the trial synthesis, the fourth from a
+reading of the landed design, and the fifth from a reading of release 1.0's
+hand-off. Their status is
 given in the tables and in the specification's sections named there.
 
 Review of the plan
@@ -142,10 +143,45 @@ C6   There was no make signoff, the requirement 7 comparison was  high     make 
                                                                            CI and on the routed netlists in make signoff. make handoff
                                                                            collects both revisions' views with both modes' constraints, the
                                                                            pin order and a scan chain description.
-C7   The kit's extra DRC rules had never run on this design.      low      Half closed. signoff/rsse_extra_drc.toml with --only drc passed  Release run record, extra DRC
-                                                                           on revision A's release GDS: 862 rules, zero markers, 3 h 49     rules
-                                                                           min. On revision B's GDS the rules are not judged: one run was
-                                                                           ended by the machine running out of memory beside a CI run, and
-                                                                           a second had not ended when the record was committed. Still
-                                                                           open for revision B.
+C7   The kit's extra DRC rules had never run on this design.      low      Fixed. signoff/rsse_extra_drc.toml with --only drc passed on     Release run record, extra DRC rules; Release
+                                                                           revision A's release GDS (862 rules, zero markers, 3 h 49 min)   1.0.1 record
+                                                                           and, in release 1.0.1, on revision B's GDS (862 rules, zero
+                                                                           markers, 1 h 55 min); see D1.
+==== ============================================================ ======== ================================================================ ============================================
+
+Reading of the release hand-off
+-------------------------------
+
+A reading of release 1.0's hand-off, as a chip team would take it, found the
+cases below. Release 1.0.1 carries their fixes (release notes).
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+D5   Release 1.0's final report read setup up to 0.24 ns below    medium   Fixed. Cause: the kit folder's cell Liberty (revision 0.1.4,     make compare-final-timing on runs 23 and
+     sign-off's, by a margin that changed from run to run, and             where sign-off reads the platform's 0.1.3) and the router's own  B10; all 24 figures within 0.003 ns of
+     the hand-off's parasitics and timing models came from it.             extraction; the constraints had no part. The final layout is     sign-off's --only slack runs (Final timing
+                                                                           extracted as sign-off does (make parasitics) and timed per mode  against sign-off)
+                                                                           and corner with sign-off's Liberty (make final-timing); the
+                                                                           views read the same. The ECO stage still times with the router's
+                                                                           inputs: recorded, left to the next layout release.
+D2   The hand-off constraints sourced the sign-off command's      medium   Fixed. Each mode's constraints per corner, with the helper's     make handoff-sta: plain sta on both folders,
+     helper by its absolute path, the parasitics were nominal,             reference pins written in and propagated clocks set; one SPEF    16 cases each, check_setup clean, within
+     and nothing stopped a file that names a path outside the              per corner as sign-off scales it; make handoff searches every    0.0014 ns of sign-off; with the kit folder's
+     folder.                                                               file that a tool reads for outside paths. Seen to fail on a copy Liberty up to 0.116 ns lower, stated in the
+                                                                           with the committed SDC in place of one hand-off SDC.             integration notes
+D1   Revision B's GDS had never been judged with the kit's extra  medium   Fixed. On this release's revision B GDS, which is the B10        signoff/rsse_extra_drc.toml --only drc -j 3
+     DRC rules.                                                            release GDS with its dates cleared, the extra rules passed at -j on revision B's GDS of this release (Release
+                                                                           3 with nothing of their size beside them: 862 KLayout rules,     1.0.1 record)
+                                                                           zero markers, 1 h 55 min. Revision A's pass on the release GDS
+                                                                           carries over, since its new GDS is that file with its dates
+                                                                           cleared. Density was not run and the SRAMs are black boxes, as
+                                                                           in the whole sign-off.
+D3   The GDS was not repeatable byte for byte, so the manifest's  low      Fixed. The build's time in the library and cell records was the  Two builds of each revision's DEF, equal
+     hash could not tell whether a rebuilt GDS is the one signed           whole cause; the GDS step clears those dates                     SHA-256; gds_dates.py find on the release
+     off.                                                                  (scripts/gds_dates.py). Dated with one time, the cleared streams hashes; its failure on made-up and bad
+                                                                           of both revisions reproduce release 1.0's manifest hashes        inputs (Release 1.0.1 record)
+                                                                           exactly.
+D4   doc/layout.png was 2.6 MB, not one small picture.            low      Fixed. make readme-picture draws the routed picture 1000 pixels  The picture in the README, with the SRAM
+                                                                           wide in 32 colours: 138,689 bytes, run 23's final DEF.           rows, channels, notch and pin groups visible
 ==== ============================================================ ======== ================================================================ ============================================

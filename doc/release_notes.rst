@@ -4,7 +4,7 @@ Release notes
 Release 1.0.1
 -------------
 
-Release 1.0.1 of ``rsse`` is commit ``RELEASE_COMMIT``. It changes no RTL, no
+Release 1.0.1 of ``rsse`` is the commit that adds these notes. It changes no RTL, no
 constraint and no layout: the final DEFs of its build have the MD5 of
 release 1.0's (revision A ``a94e2c9b1f4be267232881b9be679f3d``, run 23;
 revision B ``48fcefb041f99a42e50585675830bb82``, run B10), so release 1.0's
@@ -32,7 +32,11 @@ What changed since 1.0:
   library and cell records. Two builds of each DEF give the same SHA-256,
   and each revision's GDS is release 1.0's byte for byte but for those dates
   (*Run records*, Release 1.0.1).
-- **Revision B's extra DRC rules.** DRC_B_NOTE
+- **Revision B's extra DRC rules.** ``signoff/rsse_extra_drc.toml`` with
+  ``--only drc`` passed on revision B's GDS: 862 KLayout rules, zero
+  markers, 1 h 55 min. Revision A's pass on release 1.0's GDS carries over,
+  since the two files differ only in their dates. Density was not run, and
+  the SRAMs are black boxes, as in the whole sign-off.
 - **README picture** 1000 pixels wide in 32 colours, 139 kB in place of 2.6
   MB.
 - The testbench files and the cases under ``tests/cases/`` are now compared
@@ -41,8 +45,8 @@ What changed since 1.0:
 Hand-off files
 ~~~~~~~~~~~~~~
 
-``make handoff`` at commit ``HANDOFF_COMMIT`` (whose files other than
-documents and run records are those of the release commit) wrote both
+``make handoff`` at commit ``471d53b`` (whose files other than documents
+and run records are those of the release commit) wrote both
 folders, each with eighteen files and its ``MANIFEST.csv`` (SHA-256
 ``30a27b6a878e...`` for revision A and ``b48380cd2407...`` for revision B).
 

@@ -26,6 +26,7 @@ read:
    figures: period_ns=8 setup_slack_ns=0.18428 hold_slack_ns=0.096887
 
    signoff run signoff/rsse.toml --only slack -j 2 --out OUT_B        (revision B's copy, run B10)
+   PASS  slack        39 of 39 items passed, 838 s
    figures: period_ns=8 setup_slack_ns=0.036179 hold_slack_ns=0.091569
 
 Both equal the release run's figures. Sign-off exports the final DEF to a

@@ -168,6 +168,51 @@ the log are the texts of the check's items in its ``report.json``.
    notes: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist,
           RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's); density was not checked
 
+Extra DRC rules on revision B
+-----------------------------
+
+``signoff run signoff/rsse_extra_drc.toml --only drc -j 3 -D revision=b`` on
+revision B's GDS of release 1.0.1 (the B10 release GDS with its dates
+cleared), in revision B's copy, from 01:25 to 03:21 on 24 December 2026
+(*Run records*, Release 1.0.1). Shortened as above.
+
+::
+
+   signoff 1.6d: rsse-b-extra-drc (block, ihp-sg13g2); logs in ...
+   PASS  drc          3 of 3 items passed, 6925 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL rsse-b-extra-drc (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossi
+
+   gds/wires  pass  0 shapes of the database are missing from the GDS
+   gds/cells  pass  0 cells differ between the GDS and the database
+   deck       pass  ran 862 KLayout rules; markers in .../drc
+
+Final timing and sign-off's timing check, release 1.0.1
+--------------------------------------------------------
+
+``signoff run signoff/rsse.toml --only slack`` on runs 23 and B10, as built
+for release 1.0.1 (*Run records*, Final timing against sign-off). Shortened
+as above.
+
+::
+
+   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in ...
+   PASS  slack        39 of 39 items passed, 611 s
+   figures: period_ns=8 setup_slack_ns=0.18428 hold_slack_ns=0.096887
+
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in ...
+   PASS  slack        39 of 39 items passed, 838 s
+   figures: period_ns=8 setup_slack_ns=0.036179 hold_slack_ns=0.091569
+
+The final report of the same layouts (``final_timing/summary.txt``), func at
+the slow corner for setup and the fast corner for hold:
+
+::
+
+   revision A: func slow setup 0.1841, func fast hold 0.0971
+   revision B: func slow setup 0.0363, func fast hold 0.0915
+
 Whole run on layout run 18
 --------------------------
 
