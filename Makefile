@@ -214,6 +214,22 @@ $(TIMING_DIR)/summary.txt: $(RESULTS)/6_final.odb $(foreach corner,slow typ fast
 	mv $@.partial $@
 	cat $@
 
+# The flow's own checks on the finished layout
+# The detailed router's last violation count, signal nets without wiring, and
+# the final report's worst setup and hold in every mode and corner against
+# signoff/pending (scripts/final_checks.py). The CI judges the routed layout
+# by these and leaves sign-off's routing and timing checks to make signoff.
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/rsse/$(LAYOUT_VARIANT)
+ROUTE_CHECK := $(REPORTS)/route_check.txt
+$(ROUTE_CHECK): $(RESULTS)/6_final.odb scripts/route_check.tcl
+	DATABASE=$< REPORT=$@.partial $(LAYOUT_SHELL) scripts/route_check.tcl
+	mv $@.partial $@
+
+.PHONY: final-checks
+final-checks: $(TIMING_DIR)/summary.txt $(ROUTE_CHECK)
+	python3 scripts/final_checks.py --summary $(TIMING_DIR)/summary.txt --route-check $(ROUTE_CHECK) \
+	  --pending signoff/pending --route-logs $(LAYOUT_LOGS)/5_4_eco.log $(LAYOUT_LOGS)/5_2_route.log
+
 # Router's final timing against sign-off's, endpoint by endpoint
 # SIGNOFF_OUT names a sign-off run folder of this layout that holds its timing
 # check (signoff run ... --only slack --out DIR), and COMPARE_LABEL the run

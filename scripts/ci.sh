@@ -106,12 +106,19 @@ step equivalence-synth "synth" make equiv-synth &
 step layout "synth" make ${CI_LAYOUT_TARGETS:-final place views}
 
 # Checks on the routed design, three at a time
-# The floorplan and pin checks share a lane because both remake the layout's
+# The flow's own final checks judge the routing and the timing: the detailed
+# router's violations, nets without wiring, and the final report's setup and
+# hold in both modes at every corner, which agree with sign-off's within
+# 0.003 ns (Run records, Final timing against sign-off). Sign-off's routing
+# and timing checks take about an hour here and are left to make signoff;
+# its quicker checks on the routed design stay. The floorplan and pin checks
+# share a lane with the final checks because all three remake the layout's
 # stage digests, and two makes writing one digest at once could start a stage
 # again.
 step routed "layout" verdict signoff run signoff/rsse.toml \
-    --only placement,macros,grid,routing,slack,sdc,constrained,exceptions,structure,crossings --out build/ci/routed &
+    --only placement,macros,grid,structure,crossings --out build/ci/routed &
 (
+    step final-report "layout" make final-checks
     step early "layout" verdict signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
     step floorplan "layout" make check-floorplan
     step pins "layout" make check-pins
@@ -127,7 +134,7 @@ listed=0
 failures=""
 echo "=== summary"
 for key in model acquisition function xcheck compare bench-checks synth equivalence-synth layout \
-    routed early floorplan pins scan equivalence-layout; do
+    routed final-report early floorplan pins scan equivalence-layout; do
     note=""
     read -r result seconds note 2> /dev/null < "build/ci/$key.status" || result="no-result" seconds=0
     printf '%-20s %-9s %5s s%s\n' "$key" "$result" "$seconds" "${note:+, $note}"
