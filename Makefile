@@ -234,15 +234,15 @@ final-checks: $(TIMING_DIR)/summary.txt $(ROUTE_CHECK)
 # SIGNOFF_OUT names a sign-off run folder of this layout that holds its timing
 # check (signoff run ... --only slack --out DIR), and COMPARE_LABEL the run
 # that the fragment describes.
-COMPARE_DIR := $(REPORTS)/compare_final_timing
+FINAL_COMPARE_DIR := $(REPORTS)/compare_final_timing
 .PHONY: compare-final-timing
 compare-final-timing: $(RESULTS)/6_final.odb $(foreach corner,slow fast,$(FINAL)/rsse_$(corner).spef)
 	test -d "$(SIGNOFF_OUT)/timing" || { echo "compare-final-timing: SIGNOFF_OUT names no sign-off run with a timing check"; exit 1; }
-	rm -rf $(COMPARE_DIR)
+	rm -rf $(FINAL_COMPARE_DIR)
 	python3 scripts/compare_final_timing.py --results $(RESULTS) --final $(FINAL) --signoff $(SIGNOFF_OUT) \
 	  --kit-cells $(KIT_LIBS)/sg13g2_stdcell/lib --signoff-cells $(SIGNOFF_CELL_LIBS) \
-	  --srams $(KIT_LIBS)/sg13g2_sram/lib --layout-shell "$(LAYOUT_SHELL)" --work $(COMPARE_DIR) \
-	  --label "$(COMPARE_LABEL)" --output $(COMPARE_DIR).rst
+	  --srams $(KIT_LIBS)/sg13g2_sram/lib --layout-shell "$(LAYOUT_SHELL)" --work $(FINAL_COMPARE_DIR) \
+	  --label "$(COMPARE_LABEL)" --output $(FINAL_COMPARE_DIR).rst
 
 # Hand-off views
 # A timing model for each corner, the abstract with the L outline, and the
