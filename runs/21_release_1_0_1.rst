@@ -24,6 +24,22 @@ The finishing stage ran again after its settings changed (the final report's
 hook was taken out) and gave the same DEFs. So the whole sign-offs of
 release 1.0 stand for these layouts.
 
+Fresh clone
+-----------
+
+A clone of commit ``ec03f03``, the release commit, with ``build/`` a link to
+an empty folder, built both revisions side by side (``make synth``, ``make
+gds views``; ``make revb-source``, then the same in revision B's copy) and
+then ``make handoff``, from 03:25 to 03:38 on 24 December 2026. Its final
+DEFs have the MD5 above, and both ``MANIFEST.csv`` files equal those of the
+working build byte for byte (SHA-256 ``30a27b6a878e...`` and
+``b48380cd2407...``), so every hand-off file of the release notes, the GDS,
+the parasitics and the constraints among them, is rebuilt exactly from the
+commit. The commits after ``ec03f03`` up to the release commit change the
+CI's steps, add the final checks' make target and rename one make variable
+(*Run records*, CI on the flow's own final checks); none of them touches a
+layout stage, the views or the hand-off.
+
 GDS dates
 ---------
 
