@@ -4,7 +4,7 @@ Release notes
 Release 1.0.1
 -------------
 
-Release 1.0.1 of ``rsse`` is the commit that adds this sentence. It changes no RTL, no
+Release 1.0.1 of ``rsse`` is commit ``e58886f``. It changes no RTL, no
 constraint and no layout: the final DEFs of its build have the MD5 of
 release 1.0's (revision A ``a94e2c9b1f4be267232881b9be679f3d``, run 23;
 revision B ``48fcefb041f99a42e50585675830bb82``, run B10), so release 1.0's
