@@ -404,6 +404,37 @@ copy, so the core keeps its copy and keeps running. A ring reset during a
 transfer ends it. The fields that the ring held for the transfer are not reset,
 so the core's copy is either the old one or the complete new one.
 
+Clocking
+--------
+
+``clk`` drives the core and ``ring_clk`` the register ring; they are
+unrelated (*Interface*). Each engine gates the clock of its logic and of its
+input buffers, and the SRAM ports and their read registers have the other
+gates, all through ``rsse_clock_gate``, the kit's latch-based gate with ``scan_en`` on its scan
+enable, so that shift clocks every register: 70 gates in all.
+
+Register clock gating (release 1.1, planned). Sign-off's power table of
+revision A (run 23, 282.6 mW on the sustained workload) gives a register
+whose clock runs 4.5 to 5.6 uW when it holds, nearly all of it clock-pin
+energy, and an existing gate 4.24 uW on average, its own clock pin and the
+net it drives included. A gate on a group of n registers, each held in a
+share h of the cycles, pays when
+
+    n x h x P_reg > P_gate,  that is  n > 4.24 / (4.8 h)
+
+so one register held in nearly every cycle (h near 1) about pays for a gate,
+and at h = 0.32, a trellis slot's empty share on the workload, three do. A
+gate costs an enable path, a leaf of the tree and placement room besides, so
+a group gets a gate only where its held power is at least twice the gate's:
+two registers at h near 1, six at h = 0.32. The groups follow the enables:
+registers whose hold selects come from one net, through buffers and
+inverters, share a gate. No gate goes on an enable from an input port, in
+the ring, or behind an existing gate, and a group whose enable path kept less
+than 0.7 ns of setup slack stays ungated unless its enable is registered a
+cycle earlier. The estimate for both groups of the plan, the registers with
+a load enable and the trellis's stage registers, is in *Run records*, Clock
+gating estimate.
+
 End of a stream
 ---------------
 

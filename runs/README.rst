@@ -72,7 +72,9 @@ the cause of its distance from sign-off, and the final report that now
 agrees with sign-off within 0.003 ns on runs 23 and B10, are in
 `20_final_timing.rst`_. Release 1.0.1's GDS step, revision B's extra DRC
 rules and the README's picture are in `21_release_1_0_1.rst`_, and the CI's
-final checks in `22_ci_final_checks.rst`_. Runs 23 and B10 are the release layouts; their overflow is the
+final checks in `22_ci_final_checks.rst`_. The first estimate for release
+1.1's register clock gating, with no layout yet, is in
+`23_clock_gating_estimate.rst`_. Runs 23 and B10 are the release layouts; their overflow is the
 global router's last count. The logs of runs 22, B8, B9 and B11 were not
 kept, so their DRC count is not given, and utilization was not measured on
 B8 and B9. The
@@ -113,4 +115,5 @@ outline and pins.
 .. _20_final_timing.rst: 20_final_timing.rst
 .. _21_release_1_0_1.rst: 21_release_1_0_1.rst
 .. _22_ci_final_checks.rst: 22_ci_final_checks.rst
+.. _23_clock_gating_estimate.rst: 23_clock_gating_estimate.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst
