@@ -4,8 +4,7 @@ Clock gating estimate
 The first step of release 1.1's register clock gating: how many registers
 each unit holds with a load enable, how often they hold on the sustained
 workload, and what gating them would save, before any RTL or layout
-changes. Only revision A was measured; revision B's registers are counted
-but its activity was not read.
+changes, for both revisions.
 
 Registers by unit
 -----------------
@@ -128,7 +127,41 @@ Revision A would then draw about 239 to 250 mW against the goal of 260 mW
 classified and before the clock tree's own share, which gating also cuts.
 It has not been estimated which groups the slack rule of the plan (an enable
 path with less than 0.7 ns of setup slack in runs 23 and B10 stays ungated)
-takes out. Revision B's activity was not read; it has 11,461 registers with
-an enable and 8,108 trellis stage registers against revision A's 8,909 and
-6,956, so its goal of 282 mW (24.4 mW below 306.4 mW) looks within reach on
-the same terms, but that is not measured.
+takes out.
+
+Revision B
+----------
+
+The same power check in revision B's copy on run B10 gave
+``power_mw=306.42``, as the release run did. Its valid bits are high in the
+same 68.3% to 68.6% of the cycles, and its 8,108 trellis stage registers
+draw 59.2 mW, 7.31 uW each:
+
+::
+
+   ======================== =========== ========== ======= =========== =============== ========== ========== =========
+   Unit                     Enable regs Classified Enables Held cycles Regs per enable uW per reg uW per mux Saving mW
+   ======================== =========== ========== ======= =========== =============== ========== ========== =========
+   trellis                  400         328        12      0.996       27.3            5.00       0.00       1.58
+   traceback                4784        4185       192     0.999       21.8            4.78       0.00       19.18
+   engine control and FIFOs 3460        2709       115     0.985       23.6            4.87       0.01       12.55
+   merge                    1387        879        121     0.932       7.3             5.12       0.04       3.58
+   prefilter                596         469        4       0.254       117.2           8.41       0.41       0.78
+   distributor              301         93         10      0.921       9.3             5.33       0.02       0.42
+   field copy               128         128        1       1.000       128.0           5.51       0.00       0.70
+   ring                     405         319        4       0.998       79.8            0.87       0.00       0.26
+   all                      11461       9110       459                                                       39.07
+   ======================== =========== ========== ======= =========== =============== ========== ========== =========
+
+================================================== ==============
+Group                                              Saving, mW
+================================================== ==============
+registers with an enable, classified, all units     39.1
+less the ring (no gate in the ring)                 -0.26
+trellis stage registers on their valid bits         6.7 to 18.8
+total                                               45.5 to 57.6
+================================================== ==============
+
+Revision B would then draw about 249 to 261 mW against its goal of 282 mW.
+The same three things were left out as for revision A: the registers not
+classified (2,351), the port rule, and the slack rule.
