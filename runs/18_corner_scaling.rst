@@ -69,4 +69,5 @@ both final reports show no slew or capacitance miss.
 
 The flow's final setup reads up to 0.24 ns below sign-off's in these runs.
 The cause of that difference was not found, and the flow's figure is not
-used for sign-off.
+used for sign-off. (It was found later: the kit folder's cell Liberty and the
+router's extraction; see *Run records*, Final timing against sign-off.)
