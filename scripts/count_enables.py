@@ -29,6 +29,26 @@ GROUPS = (
 )
 
 
+def unit(name):
+    """The unit that a register or cell of the flat netlist belongs to."""
+    for group, pattern in GROUPS:
+        if re.match(pattern, name):
+            return group
+    return "other"
+
+
+def print_table(header, rows):
+    """Print rows as an RST simple table."""
+    widths = [max(len(str(row[column])) for row in list(rows) + [header]) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    print(rule)
+    print(" ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main(argv):
     if len(argv) != 2:
         print(__doc__, file=sys.stderr)
@@ -41,12 +61,7 @@ def main(argv):
                 continue
             name = match.group(1)
             kind = "enable" if "$_DFFE_" in name else "plain"
-            for group, pattern in GROUPS:
-                if re.match(pattern, name):
-                    break
-            else:
-                group = "other"
-            counts[(group, kind)] += 1
+            counts[(unit(name), kind)] += 1
     if not counts:
         print(f"count_enables: no register in {argv[1]}", file=sys.stderr)
         return 1
@@ -56,15 +71,7 @@ def main(argv):
         if enable + plain:
             rows.append((group, enable, plain, enable + plain))
     rows.append(("all", sum(row[1] for row in rows), sum(row[2] for row in rows), sum(row[3] for row in rows)))
-    header = ("Unit", "With enable", "Without", "Flip-flops")
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(4)]
-    rule = " ".join("=" * width for width in widths)
-    print(rule)
-    print(" ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(("Unit", "With enable", "Without", "Flip-flops"), rows)
     return 0
 
 

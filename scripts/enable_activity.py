@@ -25,26 +25,10 @@ import re
 import statistics
 import sys
 
-GROUPS = (
-    ("trellis", r"^g_engine\[\d+\]\.u_engine\.u_trellis\."),
-    ("traceback", r"^g_engine\[\d+\]\.u_engine\.u_traceback\."),
-    ("memory read registers", r"^g_engine\[\d+\]\.u_engine\.(g_survivor|u_even_buffer|u_odd_buffer)"),
-    ("engine control and FIFOs", r"^g_engine\[\d+\]\.u_engine\."),
-    ("merge", r"^u_merge(_output)?\."),
-    ("prefilter", r"^u_prefilter\."),
-    ("distributor", r"^u_distributor\."),
-    ("field copy", r"^u_field_copy\."),
-    ("ring", r"^u_ring\."),
-)
+from count_enables import GROUPS, print_table, unit
+
 OUTPUTS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 PARTNER = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}
-
-
-def unit(name):
-    for group, pattern in GROUPS:
-        if re.match(pattern, name):
-            return group
-    return "other"
 
 
 def main(argv):
@@ -158,14 +142,7 @@ def main(argv):
                      f"{saving * 1e3:.2f}"))
         totals = [totals[0] + total[group], totals[1] + len(entries), totals[2] + len(nets), totals[3] + saving]
     rows.append(("all", totals[0], totals[1], totals[2], "", "", "", "", f"{totals[3] * 1e3:.2f}"))
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    print(rule)
-    print(" ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    print(rule)
+    print_table(header, rows)
     return 0
 
 
