@@ -60,8 +60,9 @@ Hand-off files
 and run records are those of the release commit) wrote both
 folders, each with eighteen files and its ``MANIFEST.csv`` (SHA-256
 ``30a27b6a878e...`` for revision A and ``b48380cd2407...`` for revision B).
-A fresh clone of the release commit, built from an empty folder, wrote both
-manifests again byte for byte (*Run records*, Release 1.0.1).
+A fresh clone of ``ec03f03``, whose layout, view and hand-off steps are the
+release commit's, built from an empty folder, wrote both manifests again
+byte for byte (*Run records*, Release 1.0.1).
 
 ======================== ============================== ==============================
 File                     Revision A, SHA-256 (first 12) Revision B, SHA-256 (first 12)
