@@ -165,3 +165,16 @@ total                                               45.5 to 57.6
 Revision B would then draw about 249 to 261 mW against its goal of 282 mW.
 The same three things were left out as for revision A: the registers not
 classified (2,351), the port rule, and the slack rule.
+
+How the gates can be built
+--------------------------
+
+A synthesis trial of revision A with gate inference turned on, in a scratch
+copy of the synthesis script, inferred no gate: synthesis keeps the hold
+multiplexer of every register that it is told to keep, and the project keeps
+every register so that sign-off's rtl check can pair them with the RTL; it
+also drops gates on enables that are late while the clock is missed at
+synthesis. The trial and its messages are in ``tools/README.rst``. The gates
+of release 1.1 are therefore planned in the RTL, through ``rsse_clock_gate``
+on each enable group, as the engine and SRAM gates are.
+
