@@ -230,6 +230,17 @@ final-checks: $(TIMING_DIR)/summary.txt $(ROUTE_CHECK)
 	python3 scripts/final_checks.py --summary $(TIMING_DIR)/summary.txt --route-check $(ROUTE_CHECK) \
 	  --pending signoff/pending --route-logs $(LAYOUT_LOGS)/5_4_eco.log $(LAYOUT_LOGS)/5_2_route.log
 
+# Setup slack of the load enables
+# Each enable group's hold select, timed in func mode at the slow corner from
+# the final report's own constraints. A register gate needs its enable ahead
+# of the registers' clock edge, so a group under 0.7 ns stays ungated.
+ENABLE_SLACK := $(REPORTS)/enable_slack.tsv
+.PHONY: enable-slack
+enable-slack:
+	python3 scripts/enable_slack.py --netlist $(FINAL)/rsse.v --spef $(FINAL)/rsse_slow.spef \
+	  --sdc $(TIMING_DIR)/rsse_func_slow.sdc --output $(ENABLE_SLACK) \
+	  $(call corner_libs,,slow_1p08V_125C,slow_1p08V_125C)
+
 # Router's final timing against sign-off's, endpoint by endpoint
 # SIGNOFF_OUT names a sign-off run folder of this layout that holds its timing
 # check (signoff run ... --only slack --out DIR), and COMPARE_LABEL the run

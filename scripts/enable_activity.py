@@ -31,6 +31,65 @@ OUTPUTS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 PARTNER = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}
 
 
+def read_netlist(text):
+    """Cells of a flat netlist by instance name, and the driver of each net."""
+    cells = {}
+    driver = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", text, re.M | re.S):
+        name = match.group(2).strip().lstrip("\\")
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+        cells[name] = (match.group(1), pins)
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driver[net] = name
+    return cells, driver
+
+
+def enable_registers(cells):
+    """Names of the registers that synthesis built with a load enable."""
+    return [name for name, (_, pins) in cells.items() if "$_DFFE_" in name and "D" in pins]
+
+
+def hold_logic(cells, driver, name):
+    """A register's hold multiplexer and the pins that may be its hold select.
+
+    Each pin comes with whether the register holds while that pin is at 1.
+    The list is empty where the hold logic takes another form.
+    """
+    pins = cells[name][1]
+    q = pins.get("Q")
+    mux = driver.get(pins["D"])
+    if mux and cells[mux][0].startswith("sg13g2_inv") and cells[mux][1].get("A") in driver:
+        mux = driver[cells[mux][1]["A"]]
+    if not mux:
+        return None, []
+    mux_cell, mux_pins = cells[mux]
+    if mux_cell.startswith("sg13g2_a22oi"):
+        return mux, [(partner, True) for pin, partner in PARTNER.items() if mux_pins.get(pin) == q]
+    if mux_cell.startswith("sg13g2_mux2"):
+        if mux_pins.get("A0") == q:
+            return mux, [("S", False)]
+        if mux_pins.get("A1") == q:
+            return mux, [("S", True)]
+    return mux, []
+
+
+def enable_root(cells, driver, net):
+    """The net that a hold select comes from through buffers and inverters.
+
+    A hold select reaches its registers through repair buffers and
+    inverters; registers whose selects come from one net share an enable.
+    """
+    seen = 0
+    while net in driver and seen < 50:
+        cell, pins = cells[driver[net]]
+        if not re.match(r"sg13g2_(buf|inv|dlygate)", cell) or "A" not in pins:
+            break
+        net = pins["A"]
+        seen += 1
+    return net
+
+
 def main(argv):
     if len(argv) != 3:
         print(__doc__, file=sys.stderr)
@@ -44,15 +103,7 @@ def main(argv):
         print(f"enable_activity: {error}", file=sys.stderr)
         return 1
 
-    cells = {}
-    driver = {}
-    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", text, re.M | re.S):
-        name = match.group(2).strip().lstrip("\\")
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
-        cells[name] = (match.group(1), pins)
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                driver[net] = name
+    cells, driver = read_netlist(text)
 
     high = {}
     for key, value in re.findall(r'^set "::so::activity\((.*)\)" \{\S+ (\S+)\}$', activity_text, re.M):
@@ -64,28 +115,16 @@ def main(argv):
 
     found = collections.defaultdict(list)
     total = collections.Counter()
-    for name, (cell, pins) in cells.items():
-        if "$_DFFE_" not in name or "D" not in pins:
-            continue
+    for name in enable_registers(cells):
+        pins = cells[name][1]
         group = unit(name)
         total[group] += 1
-        q = pins.get("Q")
-        mux = driver.get(pins["D"])
-        if mux and cells[mux][0].startswith("sg13g2_inv") and cells[mux][1].get("A") in driver:
-            mux = driver[cells[mux][1]["A"]]
-        if not mux:
-            continue
-        mux_cell, mux_pins = cells[mux]
+        mux, selects = hold_logic(cells, driver, name)
         hold = select = None
-        if mux_cell.startswith("sg13g2_a22oi"):
-            for pin, partner in PARTNER.items():
-                if mux_pins.get(pin) == q and f"{mux}.{partner}" in high:
-                    hold, select = high[f"{mux}.{partner}"], mux_pins[partner]
-        elif mux_cell.startswith("sg13g2_mux2") and f"{mux}.S" in high:
-            if mux_pins.get("A0") == q:
-                hold, select = 1 - high[f"{mux}.S"], mux_pins["S"]
-            elif mux_pins.get("A1") == q:
-                hold, select = high[f"{mux}.S"], mux_pins["S"]
+        for pin, held_at_one in selects:
+            if f"{mux}.{pin}" in high:
+                share = high[f"{mux}.{pin}"]
+                hold, select = share if held_at_one else 1 - share, cells[mux][1][pin]
         if hold is not None:
             mux_watt = power.get(mux, ("", 0.0))[1]
             inverter = driver.get(pins["D"])
@@ -93,20 +132,9 @@ def main(argv):
                 mux_watt += power.get(inverter, ("", 0.0))[1]
             found[group].append((select, hold, power.get(name, ("", 0.0))[1], mux_watt))
 
-    # A hold select reaches its registers through repair buffers and
-    # inverters; registers whose selects come from one net share an enable.
-    def root(net):
-        seen = 0
-        while net in driver and seen < 50:
-            cell, pins = cells[driver[net]]
-            if not re.match(r"sg13g2_(buf|inv|dlygate)", cell) or "A" not in pins:
-                break
-            net = pins["A"]
-            seen += 1
-        return net
-
     for group in found:
-        found[group] = [(root(select), hold, watt, mux_watt) for select, hold, watt, mux_watt in found[group]]
+        found[group] = [(enable_root(cells, driver, select), hold, watt, mux_watt)
+                        for select, hold, watt, mux_watt in found[group]]
 
     if not any(found.values()):
         print("enable_activity: no register's hold multiplexer was found", file=sys.stderr)
