@@ -78,7 +78,7 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
 	$(call digest,$<,,Routing)
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum FORCE
-	$(call digest,$<,flow/eco.tcl,)
+	$(call digest,$<,flow/eco.tcl flow/extract.tcl,)
 
 $(STAMPS)/final.sum: $(STAMPS)/eco.sum FORCE
 	$(call digest,$<,,Finishing)
@@ -118,12 +118,19 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum $(RESULTS)/4_cts.odb
 	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell
 
+# Extraction as sign-off extracts
+# The ECO stage and the final parasitics both extract in the open extractor
+# with the kit's rules, as sign-off does.
+FINAL_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACTOR := openroad -no_init -no_splash -threads 1 -exit
+
 # Timing ECO on the routed database
 # It repairs the last misses on extracted wires and routes the changed nets
 # again, and its database is the one that finishing reads.
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_3_fillcell.odb
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_LEF_FILES="$(PLATFORM_LEFS)" ECO_RCX_RULES=$(FINAL_RCX_RULES) ECO_EXTRACTOR="$(EXTRACTOR) $(CURDIR)/flow/extract.tcl" \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 
 # Metal fill, final report and stream-out
@@ -161,7 +168,6 @@ $(FINAL)/rsse.gds: $(RESULTS)/6_final.gds scripts/gds_dates.py
 # capacitance as sign-off does: 1.12 at the slow corner, 0.88 at the fast one.
 # Their date is left empty, so that a rebuild gives the same files. The final
 # report, the views and the hand-off read these files.
-FINAL_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_typ := 1
 SPEF_SCALE_fast := 0.88
@@ -169,7 +175,7 @@ SPEF_SCALE_fast := 0.88
 parasitics: $(foreach corner,slow typ fast,$(FINAL)/rsse_$(corner).spef)
 $(FINAL)/rsse.spef: $(FINAL)/rsse.def flow/extract.tcl
 	LEF_FILES="$(PLATFORM_LEFS)" DEF=$< RCX_RULES=$(FINAL_RCX_RULES) SPEF=$@.partial \
-	  openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl
+	  $(EXTRACTOR) flow/extract.tcl
 	mv $@.partial $@
 
 $(FINAL)/rsse_%.spef: $(FINAL)/rsse.spef

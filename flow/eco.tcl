@@ -8,14 +8,20 @@ set eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $eco_dir
 
 # Extract the routed wires and read them back
-# Sign-off times the slow corner with the extracted capacitance scaled by 1.12
-# and the fast corner by 0.88, through the SPEF's capacitance unit. The same
-# scaling is read here, because a net that passes at nominal capacitance can
-# still break a slew limit at sign-off.
+# The wires are extracted from a DEF of the database by the open extractor
+# with the kit's rules, as sign-off extracts them. The router's own
+# extraction read 3 to 6% more capacitance, which made this stage repair
+# paths that sign-off passes. Sign-off times the slow corner with the
+# extracted capacitance scaled by 1.12 and the fast corner by 0.88, through
+# the SPEF's capacitance unit. The same scaling is read here, because a net
+# that passes at nominal capacitance can still break a slew limit at
+# sign-off.
 proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  exec env LEF_FILES=$::env(ECO_LEF_FILES) DEF=$def RCX_RULES=$::env(ECO_RCX_RULES) SPEF=$spef \
+    {*}$::env(ECO_EXTRACTOR) >& [file rootname $spef]_extract.log
+  file delete $def
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set corner_spef [file rootname $spef]_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $corner_spef
