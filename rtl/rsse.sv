@@ -239,6 +239,7 @@ module rsse #(
   ) u_merge_output (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .pair_valid(pair_valid),
     .pair_data (pair_data),
     .pair_taken(pair_taken),

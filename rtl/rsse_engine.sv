@@ -112,9 +112,21 @@ module rsse_engine
   // Scale the ring ratio to the inner coordinate
   assign inner_scaled = 16'(block_fields[15:8]) * 16'd68 + 16'd128;
 
-  always_ff @(posedge engine_clk) begin
+  // Gate the region records on a new block
+  // The records share one gate, because sign-off's RTL reader keeps an array
+  // as a memory and maps it to registers only on one write clock.
+  logic waiting_clk;
+
+  rsse_clock_gate u_waiting_gate (
+    .clk      (engine_clk),
+    .enable   (block_valid),
+    .scan_en  (scan_en),
+    .gated_clk(waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
     for (int r = 0; r < INPUT_REGIONS; r++) begin
-      if (block_valid && block_region == 3'(r)) begin
+      if (block_region == 3'(r)) begin
         waiting_block[r].tag <= block_tag;
         waiting_block[r].first <= block_first;
         waiting_block[r].tap <= block_fields[47:32];
@@ -175,10 +187,21 @@ module rsse_engine
   assign phase_index = block_count + 3'd2;
   assign phase_known = final_known[phase_index] && turn_known[phase_index];
 
+  // Gate the final phases on the end of a block
+  logic final_clk;
+
+  rsse_clock_gate u_final_gate (
+    .clk      (engine_clk),
+    .enable   (end_valid),
+    .scan_en  (scan_en),
+    .gated_clk(final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_phase[final_pointer] <= end_phase;
+  end
+
   always_ff @(posedge engine_clk) begin
-    if (end_valid) begin
-      final_phase[final_pointer] <= end_phase;
-    end
     if (turn_hit) begin
       turn[turn_pointer] <= turn_value;
     end
@@ -328,6 +351,7 @@ module rsse_engine
   rsse_trellis u_trellis (
     .clk                  (engine_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .cycle_parity         (cycle_parity),
     .start_valid          (start_valid),
     .start_parity         (start_parity),
@@ -374,6 +398,7 @@ module rsse_engine
   rsse_traceback u_traceback (
     .clk            (engine_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cycle_parity   (cycle_parity),
     .start_valid    (start_take),
     .start_memory   (start_parity),
@@ -433,6 +458,7 @@ module rsse_engine
     rsse_engine_fifo #(.WIDTH(33), .DEPTH(QUEUE_DEPTH)) u_queue (
       .clk      (engine_clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .push     (symbol_valid && symbol_bank == 1'(b)),
       .push_data(symbol_data),
       .pop      (take[b]),
@@ -445,18 +471,32 @@ module rsse_engine
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
-      report_late <= 1'b0;
-      report_tag <= 3'd0;
-      report_phase <= 16'd0;
       block_release <= 1'b0;
     end else begin
       report_valid <= trellis_report_valid;
-      if (trellis_report_valid) begin
-        report_late <= trellis_report_late;
-        report_tag <= trellis_report_tag;
-        report_phase <= trellis_report_phase;
-      end
       block_release <= end_valid;
+    end
+  end
+
+  // Gate the report contents on a new report
+  logic report_clk;
+
+  rsse_clock_gate u_report_gate (
+    .clk      (engine_clk),
+    .enable   (trellis_report_valid),
+    .scan_en  (scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_late <= 1'b0;
+      report_tag <= 3'd0;
+      report_phase <= 16'd0;
+    end else begin
+      report_late <= trellis_report_late;
+      report_tag <= trellis_report_tag;
+      report_phase <= trellis_report_phase;
     end
   end
 

@@ -6,6 +6,7 @@ module rsse_engine_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -37,16 +38,12 @@ module rsse_engine_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
-      data <= '0;
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
     end else begin
       if (from_store) begin
-        data <= store[read_pointer];
         read_pointer <= advance(read_pointer);
-      end else if (to_output) begin
-        data <= push_data;
       end
       if (output_free) begin
         valid <= from_store || to_output;
@@ -58,10 +55,40 @@ module rsse_engine_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (to_store) begin
-      store[write_pointer] <= push_data;
+  // Gate the output register on a load from either side
+  logic data_clk;
+
+  rsse_clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (from_store || to_output),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data <= '0;
+    end else if (from_store) begin
+      data <= store[read_pointer];
+    end else begin
+      data <= push_data;
     end
+  end
+
+  // Gate the store on a write
+  // The whole array shares one gate, because sign-off's RTL reader keeps an
+  // array as a memory and maps it to registers only on one write clock.
+  logic store_clk;
+
+  rsse_clock_gate u_store_gate (
+    .clk      (clk),
+    .enable   (to_store),
+    .scan_en  (scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store[write_pointer] <= push_data;
   end
 
 endmodule

@@ -265,6 +265,7 @@ module rsse_merge #(
     ) u_link (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .early_valid   (early_valid[e] & ((e != 0) | !first_waiting)),
       .early_phase   (staged_report_phase[e]),
       .late_valid    (late_valid[(e + ENGINES - 1) % ENGINES]),

@@ -5,6 +5,7 @@ module rsse_merge_link #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        early_valid,
   input  logic [15:0] early_phase,
@@ -44,6 +45,7 @@ module rsse_merge_link #(
   ) u_waiting (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (push_early | push_late),
     .push_data(push_early ? early_phase : late_phase),
     .pop      (early_meets_waiting | late_meets_waiting),
@@ -70,6 +72,7 @@ module rsse_merge_link #(
   ) u_quarter (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (pair),
     .push_data(phase_step[15:14]),
     .pop      (quarter_pop),

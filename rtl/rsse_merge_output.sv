@@ -5,6 +5,7 @@ module rsse_merge_output #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pair_valid,
   input  logic [39:0] pair_data,
@@ -59,11 +60,21 @@ module rsse_merge_output #(
   end
 
   // Store behind the output registers. The free place at the write pointer
-  // takes every incoming pair, so that out_ready only moves the pointer.
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      store[write_pointer] <= pair_data;
-    end
+  // takes every incoming pair, so that out_ready only moves the pointer and
+  // stays out of the store's gate enable. The whole array shares one gate,
+  // because sign-off's RTL reader keeps an array as a memory and maps it to
+  // registers only on one write clock.
+  logic store_clk;
+
+  rsse_clock_gate u_store_gate (
+    .clk      (clk),
+    .enable   (pair_valid),
+    .scan_en  (scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store[write_pointer] <= pair_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

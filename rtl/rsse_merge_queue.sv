@@ -6,6 +6,7 @@ module rsse_merge_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -20,9 +21,27 @@ module rsse_merge_queue #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
+  // Gate the entries on a write, where they are wide enough to pay for a gate
+  // The whole array shares one gate, because sign-off's RTL reader keeps an
+  // array as a memory and maps it to registers only on one write clock.
+  if (WIDTH >= 8) begin : g_gated
+    logic entry_clk;
+
+    rsse_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (push),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       entries[write_pointer] <= push_data;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entries[write_pointer] <= push_data;
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module rsse_traceback
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               cycle_parity,
 
   input  logic               start_valid,
@@ -84,18 +85,49 @@ module rsse_traceback
   endfunction
 
   // Record the block as the trellis passes its events
-  always_ff @(posedge clk) begin
+  // Each record array has one gate for all its entries, because sign-off's
+  // RTL reader keeps an array as a memory and maps it to registers only on
+  // one write clock.
+  logic record_block_clk;
+  logic record_phase_clk;
+
+  rsse_clock_gate u_record_block_gate (
+    .clk      (clk),
+    .enable   (start_valid),
+    .scan_en  (scan_en),
+    .gated_clk(record_block_clk)
+  );
+
+  rsse_clock_gate u_record_phase_gate (
+    .clk      (clk),
+    .enable   (entry_valid),
+    .scan_en  (scan_en),
+    .gated_clk(record_phase_clk)
+  );
+
+  always_ff @(posedge record_block_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (start_valid && entry_index(start_memory, start_region) == 3'(e)) begin
+      if (entry_index(start_memory, start_region) == 3'(e)) begin
         record_block[e].tag <= start_tag;
         record_block[e].tap <= start_tap;
         record_block[e].next_tap <= start_next_tap;
         record_block[e].inner <= start_inner;
         record_block[e].gain <= start_gain;
       end
-      if (entry_valid && entry_index(entry_memory, entry_region) == 3'(e)) begin
+    end
+  end
+
+  always_ff @(posedge record_phase_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_index(entry_memory, entry_region) == 3'(e)) begin
         record_phase[e] <= entry_phase;
       end
+    end
+  end
+
+  // Keep the best state and the label at step 31
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (end_valid && entry_index(end_memory, end_region) == 3'(e)) begin
         record_state[e] <= end_state;
       end
@@ -154,6 +186,8 @@ module rsse_traceback
 
     logic       region_ended;
     logic [1:0] region_state;
+    logic       read_offset_load;
+    logic       read_offset_clk;
 
     // Read the region's flags and best state
     always_comb begin
@@ -194,16 +228,26 @@ module rsse_traceback
       end
     end
 
+    // Step the read offset only on a start or a read
+    assign read_offset_load = trace_start[m] || read_now;
+
+    rsse_clock_gate u_read_offset_gate (
+      .clk      (clk),
+      .enable   (read_offset_load),
+      .scan_en  (scan_en),
+      .gated_clk(read_offset_clk)
+    );
+
+    always_ff @(posedge read_offset_clk) begin
+      read_offset <= trace_start[m] ? 8'(LAST_STEP - FIRST_KEPT_STEP) : read_offset - 8'd1;
+    end
+
     always_ff @(posedge clk) begin
       if (trace_start[m]) begin
         count <= 9'd0;
-        read_offset <= 8'(LAST_STEP - FIRST_KEPT_STEP);
         state <= region_state;
       end else begin
         count <= count + 9'd1;
-        if (read_now) begin
-          read_offset <= read_offset - 8'd1;
-        end
         if (arrive) begin
           state <= decision[3:2];
         end

@@ -5,6 +5,7 @@ module rsse_trellis
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   output logic               cycle_parity,
 
   input  logic               start_valid,
@@ -146,7 +147,19 @@ module rsse_trellis
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the slice registers on a slot in rotate
+  // The stage registers hold for an empty slot, which is safe because every
+  // use of them is qualified by the slot's valid bit.
+  logic s_clk;
+
+  rsse_clock_gate u_s_gate (
+    .clk      (clk),
+    .enable   (r_valid),
+    .scan_en  (scan_en),
+    .gated_clk(s_clk)
+  );
+
+  always_ff @(posedge s_clk) begin
     s_context <= r_context;
     s_phase <= r_phase;
     s_metric <= r_metric;
@@ -191,7 +204,17 @@ module rsse_trellis
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the select registers on a slot in slice
+  logic a_clk;
+
+  rsse_clock_gate u_a_gate (
+    .clk      (clk),
+    .enable   (s_valid),
+    .scan_en  (scan_en),
+    .gated_clk(a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
     a_context <= s_context;
     a_phase <= s_phase;
     a_metric <= s_metric;
@@ -302,8 +325,18 @@ module rsse_trellis
     end
   end
 
+  // Gate the update registers on a slot in select or a loaded block
+  logic u_clk;
+
+  rsse_clock_gate u_u_gate (
+    .clk      (clk),
+    .enable   (a_valid || load),
+    .scan_en  (scan_en),
+    .gated_clk(u_clk)
+  );
+
   // A loaded block enters with zero error, so the update passes its start phase
-  always_ff @(posedge clk) begin
+  always_ff @(posedge u_clk) begin
     if (load) begin
       u_context <= load_context;
       for (int w = 0; w < 4; w++) begin
@@ -322,7 +355,9 @@ module rsse_trellis
   end
 
   // Write the step's word on this memory's parity
-  always_ff @(posedge clk) begin
+  // Clock the word with the update registers, since a write needs a slot in
+  // select.
+  always_ff @(posedge u_clk) begin
     survivor_address <= 9'(a_context.survivor_region) * 9'(SURVIVOR_REGION_WORDS)
                       + 9'(a_context.step) - 9'(FIRST_KEPT_STEP);
     survivor_data <= {a_sample, decisions};
@@ -405,7 +440,19 @@ module rsse_trellis
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the rotate registers on a slot in update
+  // The enable is u_valid rather than the next r_valid, because a block's
+  // last step leaves no slot in rotate but its end outputs read them.
+  logic r_clk;
+
+  rsse_clock_gate u_r_gate (
+    .clk      (clk),
+    .enable   (u_valid),
+    .scan_en  (scan_en),
+    .gated_clk(r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
     r_context <= u_context;
     r_context.step <= following_step;
     r_phase <= phase_next;

@@ -69,3 +69,9 @@ extra_rules = false
 [[goal]]
 figure = "ir_drop_pct"
 max = 2
+
+# Power on the sustained workload
+# Register clock gating takes the block 8% below release 1.0's 282.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 260
