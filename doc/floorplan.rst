@@ -229,8 +229,10 @@ Clock and scan
 --------------
 
 ``clk`` enters on the west edge. The tree keeps the cells' fanout limit of 8
-(clusters of 8 sinks at most, 60 um across) and a skew of at most 0.3 ns,
-since the port budgets count from the mean arrival at the registers. The
+(clusters of 8 sinks at most, 60 um across) and a skew of at most 0.15 ns.
+The port budgets count from the mean arrival at the registers, and each
+trellis stage has its own gated subtree, whose skew against the next
+stage's falls on the stage-to-stage paths (*Specification*, Clocking). The
 constraints are read again after the tree (``flow/post_cts.tcl``), and setup
 and hold are repaired at the slow and fast corners with a hold margin of
 0.1 ns for the SRAMs. The flow reads the functional constraints with

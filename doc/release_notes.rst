@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 gates the register clocks for power. It is not released yet:
+the commits after release 1.0.1 carry its RTL, flow and first layouts, and
+the whole sign-off of both revisions from one commit, the extra DRC rules on
+both GDS files and the hand-off folders are still to be run.
+
+- **Register clock gates.** 65 new gates on the trellis stages and on the
+  registers with a load enable in the traceback, the engine's control and
+  queues and the merge (*Specification*, Clocking), in both revisions.
+  Sign-off's power check on the sustained workload gave 219.1 mW for
+  revision A (run 25, before its timing closed) and 234.5 mW for revision B
+  (run B14), against 282.6 mW and 306.4 mW in release 1.0 and the goals of
+  260 mW and 282 mW, which ``signoff/rsse.toml`` and revision B's patch now
+  hold.
+- **Flow timing as sign-off times.** Every stage reads the cell Liberty that
+  sign-off reads, and the ECO stage extracts its wires as sign-off does, so
+  the ECO stage's last report equals the final timing report.
+- **Tree skew bound of 0.15 ns**, since each trellis stage now has its own
+  gated subtree. Revision B's flow keeps 0.3 ns of setup in hand in the
+  repair after the tree and at global routing.
+- Utilization by the floorplan check: 71.11% (A) and 82.76% (B), still
+  listed as open.
+
 Release 1.0.1
 -------------
 

@@ -408,32 +408,61 @@ Clocking
 --------
 
 ``clk`` drives the core and ``ring_clk`` the register ring; they are
-unrelated (*Interface*). Each engine gates the clock of its logic and of its
-input buffers, and the SRAM ports and their read registers have the other
-gates, all through ``rsse_clock_gate``, the kit's latch-based gate with ``scan_en`` on its scan
-enable, so that shift clocks every register: 70 gates in all.
+unrelated (*Interface*). Every clock gate is an ``rsse_clock_gate``, the
+kit's latch-based gate with ``scan_en`` on its scan enable, so that shift
+clocks every register. There are 135 in each revision, on two levels.
 
-Register clock gating (release 1.1, planned). Sign-off's power table of
-revision A (run 23, 282.6 mW on the sustained workload) gives a register
-whose clock runs 4.5 to 5.6 uW when it holds, nearly all of it clock-pin
-energy, and an existing gate 4.24 uW on average, its own clock pin and the
-net it drives included. A gate on a group of n registers, each held in a
-share h of the cycles, pays when
+Each engine gates the clock of its logic while it holds a block and the clock
+of its input buffers on a write, and the SRAM ports and their read registers
+have gates of their own. These 70 gates form the first level.
+
+The second level gates registers on their load enable, 65 gates in all:
+
+================================ ====================================== =========================
+Group                            Enable                                 Gates
+================================ ====================================== =========================
+trellis stage s, a, u and r      valid bit of the stage that fills it   4 in each engine
+                                 (``u`` also on a block's first load)
+traceback block and phase        start and entry strobes                2 in each engine
+records
+traceback read offsets           a context's start or read              2 in each engine
+engine region records, final     block, end and report strobes          3 in each engine
+phases, report contents
+symbol queue output and store    a load of either                       4 in each engine
+merge link queues and output     a push                                 5
+store
+================================ ====================================== =========================
+
+A trellis stage register takes an empty slot's data in no cycle in which
+anything reads it, since every consumer is qualified by a valid bit that
+the gate's enable implies, so the stage registers simply hold in empty
+slots. Every register array shares one gate over all its entries, and the
+entry's decode stays in front of it as the hold select, because sign-off's
+RTL reader maps an array to registers only when one clock writes it.
+
+A group gets a gate where its held power pays at least twice the gate's
+own. Sign-off's power table of revision A (run 23, 282.6 mW on the sustained
+workload) gives a register whose clock runs 4.5 to 5.6 uW when it holds,
+nearly all of it clock-pin energy, and a gate 4.24 uW on average, its own
+clock pin and the net it drives included. A gate on a group of n registers,
+each held in a share h of the cycles, pays when
 
     n x h x P_reg > P_gate,  that is  n > 4.24 / (4.8 h)
 
-so one register held in nearly every cycle (h near 1) about pays for a gate,
-and at h = 0.32, a trellis slot's empty share on the workload, three do. A
-gate costs an enable path, a leaf of the tree and placement room besides, so
-a group gets a gate only where its held power is at least twice the gate's:
-two registers at h near 1, six at h = 0.32. The groups follow the enables:
-registers whose hold selects come from one net, through buffers and
-inverters, share a gate. No gate goes on an enable from an input port, in
-the ring, or behind an existing gate, and a group whose enable path kept less
-than 0.7 ns of setup slack stays ungated unless its enable is registered a
-cycle earlier. The estimate for both groups of the plan, the registers with
-a load enable and the trellis's stage registers, is in *Run records*, Clock
-gating estimate.
+so one register held in nearly every cycle pays for a gate, and at h = 0.32,
+a trellis slot's empty share on the workload, three do. A gate also costs an
+enable path, a leaf of the tree and placement room, so groups of fewer than
+eight registers keep their hold multiplexer. No gate takes an enable from an
+input port (``in_valid``, ``in_ready``, ``out_ready``) or sits in the ring,
+and none stands behind an SRAM gate. A gate needs its enable before the
+registers' own clock edge, by the gate and the subtree behind it, so a group
+whose enable kept less than 0.7 ns of setup slack would stay ungated; on the
+release 1.0.1 layouts no group came under it (*Run records*, Clock gating).
+
+The tree is built through both levels with a skew bound of 0.15 ns. Each
+trellis stage has its own subtree, so the skew between two subtrees falls
+on the stage-to-stage paths, which the bound of 0.3 ns of earlier releases
+left up to 0.18 ns short.
 
 End of a stream
 ---------------

@@ -41,6 +41,9 @@ Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow 
 21    3258.72 x 2411.64          routing      -0.096   -1.103   +0.061           0     70.4%     `17_cell_area.rst`_
 22    3258.72 x 2411.64          routing      -0.042            +0.094                 70.7%     `17_cell_area.rst`_
 23    3258.72 x 2411.64          GDS, views   -0.025   -0.041   +0.090 1651      0     72.0%     `19_release.rst`_
+24    3258.72 x 2411.64          routing      +0.135   0.000    +0.078 2163      0     72.0%     `24_register_clock_gating.rst`_
+25    3258.72 x 2411.64          GDS          -0.261   -58.399  +0.087           0               `24_register_clock_gating.rst`_
+26    3258.72 x 2411.64          GDS          +0.117   0.000    +0.089 797       0     71.1%     `24_register_clock_gating.rst`_
 T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
 T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
 T3    none                       synthesis                                                       `11_two_engines.rst`_
@@ -55,6 +58,9 @@ B8    3258.72 x 2411.64          routing      -0.285            +0.076          
 B9    3258.72 x 2411.64          routing      -0.249            +0.056                           `17_cell_area.rst`_
 B10   3258.72 x 2411.64          GDS, views   +0.040   0.000    +0.077 1722      0     83.5%     `19_release.rst`_
 B11   3258.72 x 2411.64          routing      -0.258            +0.078                 82.1%     `17_cell_area.rst`_
+B12   3258.72 x 2411.64          GDS          -0.167            +0.049                           `24_register_clock_gating.rst`_
+B13   3258.72 x 2411.64          routing      -0.147   -0.213   +0.029                           `24_register_clock_gating.rst`_
+B14   3258.72 x 2411.64          GDS          +0.050   0.000    +0.038 1575      0               `24_register_clock_gating.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
@@ -74,8 +80,15 @@ agrees with sign-off within 0.003 ns on runs 23 and B10, are in
 rules and the README's picture are in `21_release_1_0_1.rst`_, and the CI's
 final checks in `22_ci_final_checks.rst`_. The first estimate for release
 1.1's register clock gating, with no layout yet, is in
-`23_clock_gating_estimate.rst`_. Runs 23 and B10 are the release layouts; their overflow is the
-global router's last count. The logs of runs 22, B8, B9 and B11 were not
+`23_clock_gating_estimate.rst`_, and the flow change, the gated RTL and its
+layouts (runs 24 to 26 and B12 to B14) in `24_register_clock_gating.rst`_.
+From run 24 on the flow times with sign-off's cell Liberty and the ECO stage
+extracts as sign-off does, and the WNS and hold are the final timing
+report's. Run 24 is release 1.0.1's netlist through that flow; runs 25, 26
+and B12 to B14 are the gated RTL. The logs of runs 25, B12 and B13 were
+overwritten by the next run, so their overflow is not given. Runs 23 and
+B10 are the release layouts; their overflow is the global router's last
+count. The logs of runs 22, B8, B9 and B11 were not
 kept, so their DRC count is not given, and utilization was not measured on
 B8 and B9. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
@@ -116,4 +129,5 @@ outline and pins.
 .. _21_release_1_0_1.rst: 21_release_1_0_1.rst
 .. _22_ci_final_checks.rst: 22_ci_final_checks.rst
 .. _23_clock_gating_estimate.rst: 23_clock_gating_estimate.rst
+.. _24_register_clock_gating.rst: 24_register_clock_gating.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst

@@ -1,0 +1,199 @@
+Register clock gating
+=====================
+
+Release 1.1 gates the clocks of the trellis stages and of the registers with
+a load enable (*Specification*, Clocking), to bring the sustained-workload
+power 8% below release 1.0's. This record covers the flow change that came
+first, the gated RTL and its first layouts in both revisions.
+
+Flow timing against sign-off first
+----------------------------------
+
+The final-timing comparison of release 1.0.1 (`20_final_timing.rst`_) showed
+the flow timing up to 0.4 ns pessimistic: every stage read the kit folder's
+cell Liberty (revision 0.1.4) where sign-off reads the platform's copy
+(0.1.3), and the ECO stage timed the router's own extraction. Both were
+changed before any gate went in. The flow and synthesis now read the
+platform's Liberty, and the ECO stage writes a DEF of its database and
+extracts it in the open extractor with the kit's rules, as ``make
+parasitics`` and sign-off do.
+
+Run 24 is release 1.0.1's netlist through the changed flow, in a scratch
+checkout. Its ECO stage ended at the slack that the final timing then read:
+
+::
+
+   eco: after repair
+   worst slack max 0.135
+   worst slack min 0.088
+
+   func slow setup 0.1349        (final timing, run 24)
+   func fast hold 0.0781
+
+The ECO stage now takes about 2.5 minutes for each extraction, three to four
+times a run. With less over-repair the standard cells took 3.530 mm2 against
+3.586 mm2 in run 23, and sign-off's power check gave 280.69 mW against
+282.61 mW.
+
+Gates in the RTL
+----------------
+
+The gated RTL adds 65 gates to the 70 of release 1.0 (*Specification*,
+Clocking). Two findings shaped it:
+
+- With one gate per array entry, sign-off's RTL reader refused the arrays
+  (``write clock 1 is incompatible with other clocks``) and left them as
+  memories that no Liberty file holds. Every register array therefore has one
+  gate for all its entries, with the entry decode kept as the hold select. On
+  the workload an array is written in 0.1 to 9% of the cycles, so the shared
+  gate holds nearly as often as per-entry gates would.
+- In the merge, a gate on the turn registers (17 registers, whose enable is
+  a 7-bit compare behind a 4-to-1 selection) stalled the workload at 19,200 of
+  19,456 output pairs in a trial. That group was left ungated and the cause
+  was not examined further.
+
+``make enable-slack`` on the release layouts put every load-enable group's
+hold select at 0.745 ns of setup slack or more (the prefilter's, behind
+``in_valid``, which stays ungated); no group fell under the 0.7 ns rule.
+
+Synthesis of revision A: 239,469 cells, 135 gates and 2,997,906 um2 of
+standard cells (3,035,965 um2 in release 1.0.1, whose synthesis read the kit
+folder's Liberty). The equivalence check, the simulator's and Verilator's
+bench runs and the four-state check passed on both revisions' RTL, and
+revision B's 13 bench runs passed.
+
+First gated layouts
+-------------------
+
+Run 25 placed and routed the gated netlist with the tree's skew bound of
+0.3 ns. Its final timing missed setup by 0.261 ns at 833 endpoints:
+
+- about 670 from trellis stage s to stage a and 130 from stage a to stage u.
+  Each stage now has its own subtree behind its gate, and the skew between
+  two subtrees falls on the stage-to-stage paths: the capturing stage a was
+  clocked 0.25 ns before the launching stage s.
+- 16 on one SRAM port's read registers, whose port gate hung on a leaf wire of
+  0.469 pF shared with another engine's gate. The gate's delay rose from
+  0.17 ns (run 24) to 0.71 ns, and the SRAM was clocked 0.8 ns after its
+  read registers.
+
+Sign-off's power check on this layout, timing aside, gave 219.08 mW.
+
+Run 26 bounds the skew at 0.15 ns (``tools/layout.mk``). The tree's skew fell
+from 278 to 143 ps, both kinds of miss went away, and the final timing met
+in both modes at every corner:
+
+::
+
+   eco: before repair
+   worst slack max -0.213
+   eco: after repair
+   worst slack max 0.117
+   worst slack min 0.089
+
+   func slow setup 0.1174        (final timing, run 26)
+   func fast hold 0.0894
+   shift slow setup 13.5128
+
+A rebuild of the same inputs in the base folder gave the ECO log of the
+trial folder line for line. ``make final-checks``, ``check-pins``,
+``scan-shift`` (eight chains, SCAN PASS) and ``equiv-layout`` (EQUIVALENT)
+passed, and the floorplan check failed on utilization alone, as listed
+(71.11% against 72.01% in run 23).
+
+Every one of the 135 gates' enable pins is timed in func mode at the slow
+corner (an sta session on run 26's final netlist and SPEF). The least setup
+slack of the new gates was +2.05 ns (traceback block records), of all gates
++1.46 ns (an SRAM port gate).
+
+Revision B
+----------
+
+Run B12, revision B's patch on the gated RTL with the 0.3 ns bound, missed by
+0.167 ns. Run B13, with the 0.15 ns bound, left three endpoints short after
+the ECO stage (-0.147 ns), all from an input buffer's read registers into the
+rotation of stage s. Those paths had +0.145 ns at global routing and lost
+0.29 ns in detailed routing, and the routed repair took back every step it
+tried on them.
+
+Run B14 keeps 0.3 ns of setup in hand in the repair after the tree and at
+global routing (``SETUP_SLACK_MARGIN``, in revision B's patch only). Global
+routing then ended at +0.071 ns rather than +0.145 ns, and the ECO stage
+started at -0.188 ns over 262 endpoints, but repaired all of them this time:
+
+::
+
+   eco: after repair
+   worst slack max 0.050
+   worst slack min 0.038
+
+   func slow setup 0.0505        (final timing, run B14)
+
+The margin was chosen from the 0.29 ns lost on those paths. Why the routed
+repair could mend the wider set of B14 and not the three paths of B13 was
+not examined, so the margin is a working setting rather than a derived one.
+
+On run B14 ``final-checks``, ``check-pins``, ``scan-shift`` (eight chains of
+2811 and 2812) and ``equiv-layout`` passed, and the floorplan check failed on
+utilization alone (82.76% against 83.47% in run B10). Sign-off's ``frozen``
+check passed against run 26 (pins, pin order and outline), and
+``compare-revisions`` and ``compare-revisions-netlist`` passed on the RTL and
+on runs 26 and B14: 19,456 output pairs, bit-identical.
+
+Before and after
+----------------
+
+Revision A, whole layouts. Power is sign-off's power check on the sustained
+workload, split by ``scripts/power_by_class.py``; area by
+``scripts/cell_area.py``.
+
+============================== ============ ============ ============ ============
+Figure                         Run 23       Run 24       Run 25       Run 26
+============================== ============ ============ ============ ============
+RTL                            release      release      gated        gated
+Flow                           release      sign-off lib sign-off lib sign-off lib
+Tree skew bound (ns)           0.3          0.3          0.3          0.15
+Final setup, func slow (ns)    +0.184 [1]_  +0.135       -0.261       +0.117
+Final hold, func fast (ns)     +0.097 [1]_  +0.078       +0.087       +0.089
+Power (mW)                     282.61       280.69       219.08       see below
+Flip-flops (mW)                113.58       114.17       77.91
+Clock tree buffers (mW)        37.71        39.17        25.46
+Clock gates (mW)               0.30         0.30         0.56
+SRAMs (mW)                     27.79        27.79        27.68
+Other logic and repair (mW)    103.23       99.26        87.47
+Standard cells (mm2)           3.586        3.530                     3.493
+Clock tree buffers (cells)     4,036        3,762        5,182        5,466
+Hold delay cells               2,755        3,757        2,765        2,557
+Utilization (own check)        72.01%                                 71.11%
+============================== ============ ============ ============ ============
+
+Revision B:
+
+============================== ============ ============
+Figure                         Run B10      Run B14
+============================== ============ ============
+Power (mW)                     306.42       234.46
+Flip-flops (mW)                133.66       84.15
+Clock tree buffers (mW)        42.12        28.66
+Clock gates (mW)               0.30         0.57
+SRAMs (mW)                     27.79        27.68
+Other logic and repair (mW)    102.55       93.40
+Standard cells (mm2)                        4.044
+Utilization (own check)        83.47%       82.76%
+============================== ============ ============
+
+Revision B's release layout was not kept, so its area by class is not
+given; run B6 of the same outline had 4.045 mm2 (`17_cell_area.rst`_). B14's
+repair with the larger setup margin took back most of what the removed hold
+multiplexers gave.
+
+A power check of revision B (``--only power``) was first started beside
+revision A's whole sign-off. Together they filled the machine's disk, and
+both runs, with the own checks of B14 that ran beside them, were stopped and
+run again one after the other. No figure here comes from the stopped runs.
+
+.. [1] Sign-off's figures of the release run; the other columns are the
+   flow's final timing, which agreed with sign-off within 0.003 ns on run 23.
+
+.. _20_final_timing.rst: 20_final_timing.rst
+.. _17_cell_area.rst: 17_cell_area.rst
