@@ -457,7 +457,7 @@ input port (``in_valid``, ``in_ready``, ``out_ready``) or sits in the ring,
 and none stands behind an SRAM gate. A gate needs its enable before the
 registers' own clock edge, by the gate and the subtree behind it, so a group
 whose enable kept less than 0.7 ns of setup slack would stay ungated; on the
-release 1.0.1 layouts no group came under it (*Run records*, Clock gating).
+release 1.0.1 layouts no group came under it (*Run records*, Register clock gating).
 
 The tree is built through both levels with a skew bound of 0.15 ns. Each
 trellis stage has its own subtree, so the skew between two subtrees falls
