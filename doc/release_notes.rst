@@ -12,9 +12,8 @@ both GDS files and the hand-off folders are still to be run.
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
   queues and the merge (*Specification*, Clocking), in both revisions.
-  Sign-off's power check on the sustained workload gave 219.1 mW for
-  revision A (run 25, before its timing closed) and 234.5 mW for revision B
-  (run B14), against 282.6 mW and 306.4 mW in release 1.0 and the goals of
+  Sign-off's power check on the sustained workload gave 221.4 mW for
+  revision A (run 26) and 234.5 mW for revision B (run B14), against 282.6 mW and 306.4 mW in release 1.0 and the goals of
   260 mW and 282 mW, which ``signoff/rsse.toml`` and revision B's patch now
   hold.
 - **Flow timing as sign-off times.** Every stage reads the cell Liberty that

@@ -140,6 +140,15 @@ check passed against run 26 (pins, pin order and outline), and
 ``compare-revisions`` and ``compare-revisions-netlist`` passed on the RTL and
 on runs 26 and B14: 19,456 output pairs, bit-identical.
 
+Sign-off's ``slack`` check on B14 (``--only slack,frozen``) passed with
++0.0509 ns setup and +0.0374 ns hold. Its setup and hold figures in both
+modes at every corner lie within 0.0004 ns of the flow's final timing, with
+one difference of reading: in shift mode at the slow and typical corners the
+flow's setup figure (+14.6365 and +18.1327 ns) is sign-off's recovery figure
+(+14.638 and +18.133 ns), because the final report counts the reset's
+recovery checks among the setup paths and these are now the worst in shift
+mode. Sign-off's own shift setup there is +16.359 and +18.212 ns.
+
 Before and after
 ----------------
 
@@ -155,12 +164,12 @@ Flow                           release      sign-off lib sign-off lib sign-off l
 Tree skew bound (ns)           0.3          0.3          0.3          0.15
 Final setup, func slow (ns)    +0.184 [1]_  +0.135       -0.261       +0.117
 Final hold, func fast (ns)     +0.097 [1]_  +0.078       +0.087       +0.089
-Power (mW)                     282.61       280.69       219.08       see below
-Flip-flops (mW)                113.58       114.17       77.91
-Clock tree buffers (mW)        37.71        39.17        25.46
-Clock gates (mW)               0.30         0.30         0.56
-SRAMs (mW)                     27.79        27.79        27.68
-Other logic and repair (mW)    103.23       99.26        87.47
+Power (mW)                     282.61       280.69       219.08       221.38
+Flip-flops (mW)                113.58       114.17       77.91        78.04
+Clock tree buffers (mW)        37.71        39.17        25.46        27.35
+Clock gates (mW)               0.30         0.30         0.56         0.55
+SRAMs (mW)                     27.79        27.79        27.68        27.68
+Other logic and repair (mW)    103.23       99.26        87.47        87.76
 Standard cells (mm2)           3.586        3.530                     3.493
 Clock tree buffers (cells)     4,036        3,762        5,182        5,466
 Hold delay cells               2,755        3,757        2,765        2,557
