@@ -106,6 +106,43 @@ corner (an sta session on run 26's final netlist and SPEF). The least setup
 slack of the new gates was +2.05 ns (traceback block records), of all gates
 +1.46 ns (an SRAM port gate).
 
+Whole sign-off of run 26
+------------------------
+
+``signoff run signoff/rsse.toml -j 4`` on run 26, alone on the machine, took
+74 min and ended ``SIGNOFF FAIL``: 28 checks passed, among them ``slack``
+(+0.1179 ns setup, +0.0895 ns hold), ``power`` (221.38 mW), the goals (power
+under 260 mW, IR drop), ``equiv``, ``gatesim``, ``mutants``, ``drc``,
+``lvs`` and ``routing``. Two failed:
+
+- ``record``: cell area, power and wire length differ from the figures that
+  release 1.0's run recorded in ``runs/signoff.csv`` (power 221.38 against
+  282.61 mW). This is the change itself; a release run with ``--record``
+  writes the new figures.
+- ``rtl``: ``6290 of 10974 registers' next states differ from the RTL``,
+  with 7628 RTL registers and 7612 netlist registers left without a partner.
+  The unpaired names differ only in how arrays are flattened
+  (``credits[5]`` in the RTL reading against ``credits[1][2]`` in the
+  netlist), in unchanged units too, such as the prefilter. The check's folder
+  holds two readings of the RTL: the first, in the form that earlier runs
+  passed with, ran from 07:45 to 08:52, and the second, which flattens
+  arrays, is the one reported. Read again by hand with the first reading's
+  script, the RTL gives no memory cell and keeps the netlist's names. The
+  trellis gates alone passed this check (7 of 7) in a scratch layout; the
+  gates of the traceback, engine and merge were not checked alone. The
+  cause is not found yet, and the result of ``--only rtl`` run alone is
+  given below if it ended before this record.
+
+CI (``.ci/run``) from a fresh clone of commit ``fbeccae`` passed in
+1252 s: 14 steps passed, none failed, and the floorplan and acquisition
+steps failed as listed. The layout step took 985 s of it, against 575 s in
+release 1.0.1's CI, mostly the ECO stage's extractions.
+
+The flow's final timing and sign-off's agree within 0.0005 ns in both modes
+at every corner, again with the shift-mode setup figure at the slow and
+typical corners being sign-off's recovery figure (+13.5128 against +13.515
+ns; sign-off's own shift setup is +15.374 ns).
+
 Revision B
 ----------
 
