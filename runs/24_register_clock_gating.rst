@@ -130,8 +130,10 @@ under 260 mW, IR drop), ``equiv``, ``gatesim``, ``mutants``, ``drc``,
   script, the RTL gives no memory cell and keeps the netlist's names. The
   trellis gates alone passed this check (7 of 7) in a scratch layout; the
   gates of the traceback, engine and merge were not checked alone. The
-  cause is not found yet, and the result of ``--only rtl`` run alone is
-  given below if it ended before this record.
+  cause is not found. ``signoff run --only rtl -j 1`` alone on the machine
+  (46 min) gave the same failure with the same list of unproved points, so
+  contention is not the cause. ``rtl`` is listed in ``signoff/pending``
+  until it is found.
 
 CI (``.ci/run``) from a fresh clone of commit ``fbeccae`` passed in
 1252 s: 14 steps passed, none failed, and the floorplan and acquisition
