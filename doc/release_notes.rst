@@ -24,6 +24,10 @@ both GDS files and the hand-off folders are still to be run.
   repair after the tree and at global routing.
 - Utilization by the floorplan check: 71.11% (A) and 82.76% (B), still
   listed as open.
+- Revision A's whole sign-off on run 26 passed 28 checks, among them slack,
+  power and its goal, but failed ``rtl``, which pairs RTL and netlist
+  registers by name and left 7,628 unpaired. It is listed as open until its
+  cause is found (*Run records*, Register clock gating).
 
 Release 1.0.1
 -------------
