@@ -111,22 +111,12 @@ step() {
 ) &
 wait
 
-# Whole sign-off of each revision, one after the other
-# A whole run takes about 23 GB at four jobs, so two at once do not fit the
-# machine. Revision B's run compares its layout with revision A's final DEF.
-(
-    step rsse-a signoff signoff . "rsse-a/layout" \
-        whole_signoff signoff run signoff/rsse.toml -j 4 --record
-    step rsse-b signoff signoff "$revision_b" "rsse-a/layout rsse-b/layout" \
-        whole_signoff signoff run signoff/rsse.toml -j 4 --record
-) &
-
-# Own checks, one at a time beside the whole runs
-# A check takes a few GB and at most four threads, so one of them fits beside
-# a whole run and the checks stay off the run's longest path. They run in
-# series because two beside a whole run could run out of memory, and because
-# the floorplan and pin checks remake the layout's stage digests, which two
-# makes in one tree must never write at once.
+# Own checks, one at a time, before the whole runs
+# They run in series because the floorplan and pin checks remake the layout's
+# stage digests, which two makes in one tree must never write at once. They
+# no longer run beside the whole runs: with the register clock gates, sign-off's
+# rtl check holds about 27 GB in its main process, and revision B's whole run
+# alone then took up to 44.5 GB of the machine's 47 GB.
 (
     step rsse-a xcheck xcheck . "" make xcheck
     step rsse-a equiv-synth equivalence-synth . "rsse-a/synth" make equiv-synth
@@ -145,8 +135,18 @@ wait
     step rsse compare-revisions compare . "rsse-a/layout rsse-b/layout" make compare-revisions
     step rsse compare-revisions-netlist compare-netlist . "rsse-a/layout rsse-b/layout" \
         make compare-revisions-netlist
-) &
-wait
+)
+
+# Whole sign-off of each revision, one after the other
+# A whole run took up to 44.5 GB at four jobs (revision B, run B14), so it
+# runs with nothing else beside it. Revision B's run compares its layout with
+# revision A's final DEF.
+(
+    step rsse-a signoff signoff . "rsse-a/layout" \
+        whole_signoff signoff run signoff/rsse.toml -j 4 --record
+    step rsse-b signoff signoff "$revision_b" "rsse-a/layout rsse-b/layout" \
+        whole_signoff signoff run signoff/rsse.toml -j 4 --record
+)
 
 # Summary, one line a revision and check
 # A step without a readable status or log counts as a failure.
