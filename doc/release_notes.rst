@@ -6,8 +6,9 @@ Release 1.1 (in progress)
 
 Release 1.1 gates the register clocks for power. It is not released yet:
 the commits after release 1.0.1 carry its RTL, flow and first layouts, and
-the whole sign-off of both revisions from one commit, the extra DRC rules on
-both GDS files and the hand-off folders are still to be run.
+the release run (``make signoff`` from a fresh clone, both whole sign-offs
+from one commit) and the extra DRC rules on both GDS files are still to be
+run.
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
@@ -25,9 +26,18 @@ both GDS files and the hand-off folders are still to be run.
 - Utilization by the floorplan check: 71.11% (A) and 82.76% (B), still
   listed as open.
 - Revision A's whole sign-off on run 26 passed 28 checks, among them slack,
-  power and its goal, but failed ``rtl``, which pairs RTL and netlist
-  registers by name and left 7,628 unpaired. It is listed as open until its
-  cause is found (*Run records*, Register clock gating).
+  power and its goal, but failed ``rtl``: the check left its usual reading
+  of the RTL after about 40 to 79 minutes in each of three runs and
+  reported a second reading whose array names leave 7,628 registers
+  unpaired. It is listed for revision A as open until its cause is found
+  (*Run records*, Register clock gating).
+- Revision B's whole sign-off on run B14 ended ``SIGNOFF PASS`` (29 checks,
+  ``rtl`` among them), with +0.0509 ns of setup, +0.0374 ns of hold and
+  234.46 mW.
+- ``make signoff`` runs the own checks before the whole sign-offs, not
+  beside them, since a whole run now takes up to 44.5 GB.
+- Hand-off folders of runs 26 and B14 are built (``make handoff``); the
+  release's own are still to come from the release run.
 
 Release 1.0.1
 -------------

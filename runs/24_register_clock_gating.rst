@@ -188,6 +188,100 @@ flow's setup figure (+14.6365 and +18.1327 ns) is sign-off's recovery figure
 recovery checks among the setup paths and these are now the worst in shift
 mode. Sign-off's own shift setup there is +16.359 and +18.212 ns.
 
+Revision B's whole sign-off
+---------------------------
+
+``signoff run signoff/rsse.toml -j 4 --record`` in revision B's copy on run
+B14 ended ``SIGNOFF PASS``: 29 checks passed, and lock, rebuilt, levels,
+faults and record were not applicable (the copy's ``runs/`` starts empty).
+It ran alone from 16:24 to 18:13 (about 109 min). Its figures:
+
+=============================== ==================================================
+Check                           Figure
+=============================== ==================================================
+slack                           setup +0.050887 ns (func, slow), hold +0.03743 ns
+                                (func and shift, fast)
+power                           234.46 mW on the sustained workload (goal: 282)
+rtl                             7 of 7; 17,752 of 22,604 registers' next states
+                                proved, 4,852 compare points on random cycles
+frozen                          3 of 3 against run 26 (ports, pin order, outline)
+mutants                         29 of 30 and 18 of 20 caught (bars 85% and 70%)
+drc, lvs, routing               0 markers, 11 of 11, 0 violations and 0 opens
+ir                              VDD 0.12%, VSS 0.58%
+utilization (sign-off's own)    80.64%
+=============================== ==================================================
+
+The mutant check left three survivors: the two of revision A's runs and a
+new one in the traceback's block records, listed in *Testbench*, Mutants
+that survive.
+
+A first attempt of this run, started beside revision A's ``--only rtl`` run
+at patience 8, was ended by the kernel for lack of memory after 40 minutes:
+its main process held 28 GB during the ``rtl`` check. Run alone, the whole
+run's memory peaked at 44.5 GB of the machine's 47 GB (a sample a minute),
+with 26.5 GB in its main process from the ``rtl`` check on, beside the DRC
+decks. ``make signoff`` now runs the own checks before the whole runs and
+nothing beside them.
+
+Revision A's rtl check, further runs
+------------------------------------
+
+Sign-off's ``rtl`` check failed a third time on run 26, alone with
+``--only rtl`` at a patience of 8 in place of 3 (85 min), with the same
+items and the same unproved points. In each of the three runs the check
+folder shows the same sequence:
+
+- The check's usual reading of the RTL, the one that release 1.0's runs
+  passed with, was written within two minutes, and proof rounds on it
+  followed: a short one, then rounds of 17 to 31 minutes each.
+- After about 40 minutes (alone, patience 3), 67 minutes (whole run) or 79
+  minutes (patience 8, with revision B's first whole run beside it) the
+  check left that reading without a note and made a second one, which
+  flattens two-dimensional arrays (``credits[5]``). Its result is the one
+  reported: 7,628 RTL registers and 7,612 netlist registers without a
+  partner, and 6,290 registers whose next states count as different.
+- Among the unpaired registers are 872 of the prefilter (``product_i``,
+  ``product_q``, ``sample_i``, ``sample_q``), whose RTL is unchanged since
+  release 1.0, whose whole sign-off passed this check.
+
+Further facts, each from a run named here:
+
+- **Revision B passes.** Revision B's whole sign-off on run B14, with the
+  same gates, passed ``rtl`` (7 of 7) in its usual reading: 4,852 of 72,385
+  compare points rest on random cycles, the rest are proved. So the gates
+  as such do not stop the check, and the cause lies in revision A's RTL or
+  netlist, or in how the check treats them.
+- **The layout is not older than the RTL.** A new synthesis of the committed
+  RTL (``make synth`` into a scratch folder, 40 s) gave a netlist equal to
+  run 26's byte for byte.
+- **The usual reading is sound on the workload.** The reading's script, run
+  again by hand on the same RTL, took 50 s and 2.9 GB, kept the netlist's
+  register names (``credits`` as one vector, no memory cell) and gave
+  1,050,115 cells. Written out as Verilog, it ran the sustained workload in
+  the four-state simulator to ``BENCH PASS``, with all 19,456 output pairs
+  equal to the model's.
+- **Patience changes only the time.** ``signoff/rsse.toml`` keeps 3.
+
+Why the check leaves its usual reading on revision A is not known: it
+prints nothing about it, and its own scripts and code were not read. The
+workload cannot show a difference that only a state outside the workload
+reaches, and the check compares next states from any matching state, so
+such a difference in revision A's gated units is not ruled out. The row in
+``signoff/pending`` is now keyed ``rsse-a:rtl``, revision A's check alone,
+so that sign-off lists it; it is not a ``tool:`` row, since revision B shows
+that the check can serve this design. The equivalence proofs ``make
+equiv-synth`` (RTL to synthesized netlist) and ``make equiv-layout``
+(synthesized to routed netlist) pass on both revisions, with sign-off's
+``equiv`` check proving the second step too; they compare with registers
+free rather than paired, so they do not stand in for the register-by-register
+comparison.
+
+The next step is to find which gated unit of revision A makes the check leave
+its reading: a netlist of each variant with one unit's gates taken out
+(synthesis and an unplaced DEF take minutes), each checked with ``--only
+rtl`` (40 to 80 minutes, one at a time, since the check's main process held
+up to 27 GB on revision B).
+
 Before and after
 ----------------
 

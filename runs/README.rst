@@ -60,7 +60,7 @@ B10   3258.72 x 2411.64          GDS, views   +0.040   0.000    +0.077 1722     
 B11   3258.72 x 2411.64          routing      -0.258            +0.078                 82.1%     `17_cell_area.rst`_
 B12   3258.72 x 2411.64          GDS          -0.167            +0.049                           `24_register_clock_gating.rst`_
 B13   3258.72 x 2411.64          routing      -0.147   -0.213   +0.029                           `24_register_clock_gating.rst`_
-B14   3258.72 x 2411.64          GDS          +0.050   0.000    +0.038 1575      0               `24_register_clock_gating.rst`_
+B14   3258.72 x 2411.64          GDS          +0.050   0.000    +0.038 1575      0     82.8%     `24_register_clock_gating.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to

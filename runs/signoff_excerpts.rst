@@ -1,6 +1,168 @@
 Sign-off excerpts
 =================
 
+Release 1.1 candidate: whole runs on layout runs 26 and B14
+-----------------------------------------------------------
+
+These are ``signoff run signoff/rsse.toml -j 4`` on revision A's layout run 26
+and ``signoff run signoff/rsse.toml -j 4 --record`` in revision B's copy on
+layout run B14, each alone on the machine, on 24 December 2026. The RTL,
+constraints, flow, ``tools/`` (but its README), revision B's patch, sign-off
+configuration, bench and cases are the same from commit ``f70c2f1``, before
+revision A's run, to commit ``54b64d1``, during revision B's. Long lines are cut at
+160 characters, and the ``lock`` line is left out. They are not the release
+run: ``make signoff`` from a fresh clone has not been run for release 1.1.
+
+Revision A
+~~~~~~~~~~
+
+It ran for 74 min and ended ``SIGNOFF FAIL`` on ``rtl`` and ``record``
+(*Run records*, Register clock gating).
+
+.. code-block:: text
+
+   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in /var/cache/so/a26_full
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  bench        15 of 15 items passed, 116 s
+   PASS  antenna      1 of 1 items passed, 238 s
+   PASS  structure    7 of 7 items passed, 253 s
+           note: latches that are listed: 4
+   PASS  coverage     3 of 3 items passed, 280 s
+           note: 31 points in constant functions, or in code that constants switch off, are not counted
+   PASS  grid         7 of 7 items passed, 350 s
+   PASS  crossings    5 of 5 items passed, 476 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  placement    3 of 3 items passed, 630 s
+   PASS  equiv        6 of 6 items passed, 865 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  macros       11 of 11 items passed, 1245 s
+   PASS  electrical   19 of 19 items passed, 1466 s
+   PASS  parasitics   3 of 3 items passed, 1469 s
+   PASS  slack        39 of 39 items passed, 1473 s
+   PASS  corners      12 of 12 items passed, 1473 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  lvs          11 of 11 items passed, 2313 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  power        4 of 4 items passed, 2887 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  drc          3 of 3 items passed, 3052 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  gatesim      22 of 22 items passed, 3093 s
+   PASS  constrained  19 of 19 items passed, 3361 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 3361 s
+   PASS  clocks       16 of 16 items passed, 3362 s
+   PASS  sdc          21 of 21 items passed, 3362 s
+   PASS  ir           2 of 2 items passed, 3841 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  routing      6 of 6 items passed, 4059 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  mutants      2 of 2 items passed, 4173 s
+           note: survivor 2 (all): rtl/rsse_engine.sv:223: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
+           note: survivor 94 (control): rtl/rsse_trellis.sv:262: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
+   FAIL  rtl          4 of 6 items passed, 4440 s
+           fail registers: 6290 of 10974 registers' next states differ from the RTL: g_engine[0].u_engine.block_count[0], g_engine[0].u_engine.block_count[1], g_en
+           fail macros: 160 of 4592 macro inputs differ from the RTL: g_engine[3].u_engine.g_survivor[1].u_memory.u_macro/A_ADDR[0], g_engine[3].u_engine.g_survivo
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: 7628 registers of the RTL have no partner: g_engine[2].u_engine.u_traceback.record_phase[5][62], g_engine[2].u_engine.u_traceback.record_phase[5][
+           note: 7612 registers of the final netlist have no partner: g_engine[0].u_engine.credits[0][0], g_engine[0].u_engine.credits[0][1], g_engine[0].u_engine.
+           note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [
+           note: all points that are not proved: /var/cache/so/a26_full/rtl/points.txt
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+           note: the design's goal.claimed (2000) is not judged; this run gives 2000
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       16 of 19 items passed, 0 s
+           fail cell_area_um2: 3.4932e+06, recorded as 3.5858e+06 (within 7.17e+04)
+           fail power_mw: 221.38, recorded as 282.61 (within 5.65)
+           fail wire_length_um: 1.0923e+07, recorded as 1.1216e+07 (within 2.24e+05)
+   figures: bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_turns_label_errors=2 bench_startup_label_errors=4 synth_cells=2.3945e+05 
+   SIGNOFF FAIL rsse-a (not signed off): 28 passed; failed: rtl, record; not applicable: frozen, rebuilt, levels, faults
+   
+   real	74m30.176s
+   user	287m49.113s
+   sys	8m12.290s
+
+Revision B
+~~~~~~~~~~
+
+It ran from 16:24 to 18:13 on 24 December 2026 (about 109 min) and ended
+``SIGNOFF PASS``. Its ``runs/`` folder in the copy starts empty, so
+``record`` had nothing to compare.
+
+.. code-block:: text
+
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/so/b14_full
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  bench        16 of 16 items passed, 94 s
+   PASS  antenna      1 of 1 items passed, 319 s
+   PASS  structure    7 of 7 items passed, 364 s
+           note: latches that are listed: 5
+   PASS  placement    3 of 3 items passed, 367 s
+   PASS  coverage     3 of 3 items passed, 480 s
+           note: 35 points in constant functions, or in code that constants switch off, are not counted
+   PASS  equiv        6 of 6 items passed, 848 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  frozen       3 of 3 items passed, 1348 s
+   PASS  gatesim      24 of 24 items passed, 1690 s
+   PASS  crossings    5 of 5 items passed, 1963 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  lvs          11 of 11 items passed, 3175 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  electrical   19 of 19 items passed, 3325 s
+   PASS  parasitics   3 of 3 items passed, 3329 s
+   PASS  corners      12 of 12 items passed, 3333 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  slack        39 of 39 items passed, 3334 s
+   PASS  grid         7 of 7 items passed, 3425 s
+   PASS  mutants      2 of 2 items passed, 3442 s
+           note: survivor 3 (all): rtl/rsse_engine.sv:236: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
+           note: survivor 94 (control): rtl/rsse_trellis.sv:276: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
+           note: survivor 103 (control): rtl/rsse_traceback.sv:123: 'entry_index(start_memory, start_region) == 3'(e)' stuck at 1, in the logic of g_engine[1].u_en
+   PASS  power        4 of 4 items passed, 3623 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  drc          3 of 3 items passed, 4309 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 4623 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 4852 of 72385 compare points rest on 20000 random cycles (g_engine[0].u_engine.final_phase[0][10], g_engine[0].u_engine.final_ph
+   PASS  constrained  19 of 19 items passed, 4936 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 4937 s
+   PASS  clocks       16 of 16 items passed, 4937 s
+   PASS  sdc          21 of 21 items passed, 4937 s
+   PASS  macros       11 of 11 items passed, 5265 s
+   PASS  ir           2 of 2 items passed, 5769 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  routing      6 of 6 items passed, 6456 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+           note: the design's goal.claimed (2000) is not judged; this run gives 2000
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_zero_gain_differing_symbols=0 bench_symbols_per_kcycle=2000 bench_symbols_per_kcycle_after_stall=2000 bench_startup_label_errors=4 bench_frequenc
+   SIGNOFF PASS rsse-b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
 Release run
 -----------
 
