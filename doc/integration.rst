@@ -184,6 +184,13 @@ sign-off).
   fast corner; revision B's worst func setup falls from +0.036 to +0.001 ns. Every figure stays positive, but a chip timed with revision 0.1.4 has
   almost no setup margin left in revision B. The layout itself was built with
   revision 0.1.4. The SRAMs' Liberty is the kit's in both cases.
+  The layouts of release 1.1 (runs 26 and B14) are built and closed with
+  revision 0.1.3, the one that sign-off reads, and **miss with revision
+  0.1.4**: func setup at the slow corner by 0.323 ns (A) and 0.426 ns (B),
+  hold at the fast corner by 0.011 ns (A) and 0.086 ns (B), and revision B's
+  hold at the slow corner by 0.047 ns (Run records, Register clock gating).
+  A chip that times with revision 0.1.4 must not take these layouts as
+  closed; the block is signed off against revision 0.1.3 only.
 - **Antenna diodes.** The netlist leaves out the physical-only cells, as
   sign-off's does, so a timing session warns that the parasitics name two or
   three antenna diodes (``ANTENNA_1`` to ``ANTENNA_3``) that it cannot find.

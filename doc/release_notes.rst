@@ -36,8 +36,12 @@ run.
   234.46 mW.
 - ``make signoff`` runs the own checks before the whole sign-offs, not
   beside them, since a whole run now takes up to 44.5 GB.
-- Hand-off folders of runs 26 and B14 are built (``make handoff``); the
-  release's own are still to come from the release run.
+- Hand-off folders of runs 26 and B14 are built (``make handoff``), and
+  plain ``sta`` sessions on them agree with sign-off within 0.0004 ns. With
+  the kit folder's cell Liberty (revision 0.1.4) instead of the 0.1.3 that
+  sign-off reads, both layouts now miss setup (by 0.323 and 0.426 ns) and
+  hold (by 0.011 and 0.086 ns); see *Integration notes*, Timing the block.
+  The release's own folders are still to come from the release run.
 
 Release 1.0.1
 -------------

@@ -223,6 +223,26 @@ with 26.5 GB in its main process from the ``rtl`` check on, beside the DRC
 decks. ``make signoff`` now runs the own checks before the whole runs and
 nothing beside them.
 
+Hand-off of runs 26 and B14
+---------------------------
+
+``make handoff`` built both folders from runs 26 and B14 (``handoff:
+revision B: PASS`` and the same for A). ``make handoff-sta`` then timed
+each folder in plain ``sta`` sessions against revision A's whole sign-off on
+run 26 and revision B's on B14. All 32 figures lie within 0.0004 ns of
+sign-off's. With the kit folder's cell Liberty (revision 0.1.4) in place of
+the platform's 0.1.3 that the flow and sign-off read, both layouts now miss:
+func setup at the slow corner by 0.323 ns (A) and 0.426 ns (B), and hold at
+the fast corner by 0.011 ns (A) and 0.086 ns (B), and revision B's hold at
+the slow corner by 0.047 ns. On release 1.0.1's layouts the same change
+left every figure positive (revision B's func setup at +0.001 ns). The
+layouts are now closed against 0.1.3 alone: the flow's timing moved to
+that Liberty in this release, and the register gates' subtrees and the
+repair took up what margin there was. The integration notes say so
+(*Integration notes*, Timing the block).
+
+.. include:: 24_handoff_sta.inc
+
 Revision A's rtl check, further runs
 ------------------------------------
 
