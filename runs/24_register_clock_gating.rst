@@ -281,6 +281,16 @@ Further facts, each from a run named here:
   the four-state simulator to ``BENCH PASS``, with all 19,456 output pairs
   equal to the model's.
 - **Patience changes only the time.** ``signoff/rsse.toml`` keeps 3.
+- **The synthesized netlist passes.** An unplaced DEF of the synthesized
+  netlist (run 26's, written by OpenROAD with an empty floorplan of the same
+  die), checked with ``--only rtl`` and ``-D final`` pointing at it, passed
+  the comparison in the usual reading in 31 minutes: 60,577 compare points,
+  4,042 of them on random cycles, the same figures as release 1.0's run. A
+  variant with the traceback's gates taken out passed the same way. Both
+  runs failed only on the row ``rsse-a:rtl``, since nothing failed under it.
+  So the check leaves its usual reading only on the routed netlist of
+  revision A: something that the layout adds makes the difference, and not
+  the gates in the RTL or synthesis.
 
 Why the check leaves its usual reading on revision A is not known: it
 prints nothing about it, and its own scripts and code were not read. The
@@ -296,11 +306,12 @@ equiv-synth`` (RTL to synthesized netlist) and ``make equiv-layout``
 free rather than paired, so they do not stand in for the register-by-register
 comparison.
 
-The next step is to find which gated unit of revision A makes the check leave
-its reading: a netlist of each variant with one unit's gates taken out
-(synthesis and an unplaced DEF take minutes), each checked with ``--only
-rtl`` (40 to 80 minutes, one at a time, since the check's main process held
-up to 27 GB on revision B).
+The next step is to find the layout stage after which the check leaves its
+reading, by running it on the DEF of each stage of run 26 (about 30 minutes
+each, one at a time, since the check's main process held up to 27 GB on
+revision B). The flow's databases are in the router's own format, which the
+OpenROAD build that writes DEFs here does not read (schema 0.139 against
+0.129), so each stage's DEF must be written by the flow.
 
 Before and after
 ----------------
