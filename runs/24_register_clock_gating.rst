@@ -306,6 +306,11 @@ equiv-synth`` (RTL to synthesized netlist) and ``make equiv-layout``
 free rather than paired, so they do not stand in for the register-by-register
 comparison.
 
+A run of the check on run 26's placed DEF (after scan replacement, chain
+stitching and placement, before the tree) was stopped after 31 minutes to
+end the session, while it was still in proof rounds; it gave no result, and
+nothing is taken from it.
+
 The next step is to find the layout stage after which the check leaves its
 reading, by running it on the DEF of each stage of run 26 (about 30 minutes
 each, one at a time, since the check's main process held up to 27 GB on
