@@ -62,8 +62,10 @@ of fields that the core copies. Like every field it takes effect at the
 first block that starts after the copy (*Interface*, Field copy and the
 block at which a load takes effect).
 
-With ``FREQ_GAIN`` at 0, revision B's output equals revision A's bit for bit,
-so you can ship revision B in a GEO payload and keep revision A's behaviour.
+With ``FREQ_GAIN`` at 0 since the last core reset, revision B's output equals
+revision A's bit for bit, so you can ship revision B in a GEO payload and keep
+revision A's behaviour. A ``FREQ_GAIN`` set to 0 while running holds each
+chain's frequency until the next core reset.
 For a drifting carrier, set it near ``PHASE_GAIN`` / 12 (20 at a
 ``PHASE_GAIN`` of 240). Higher gains make the loop ring, and near twice that
 value it diverges (*Sequence estimator specification*, Revision B, Frequency
@@ -280,8 +282,12 @@ Clocks and resets
 =============== ======================================= ===========================================
 Pin             Requirement                             Note
 =============== ======================================= ===========================================
-``clk``         125 MHz from the chip's tree            driven like an ``sg13g2_buf_8``
-``ring_clk``    20 MHz, asynchronous to ``clk``         must run for the core to leave reset
+``clk``         125 MHz from the chip's tree            driven like an ``sg13g2_buf_8``; may stop
+                                                        while ``rst_n`` is low; the ring works
+                                                        without it
+``ring_clk``    20 MHz, asynchronous to ``clk``         must run for the core to leave reset and
+                                                        for a load to reach the core; it may stop
+                                                        at any other time
 ``rst_n``       asynchronous, active low                released inside through a synchronizer
 ``ring_rst_n``  asynchronous, active low                released inside through a synchronizer
 =============== ======================================= ===========================================

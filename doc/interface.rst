@@ -2,9 +2,10 @@ Interface
 =========
 
 The block has two clocks. ``clk`` runs the core at 125 MHz and ``ring_clk``
-runs the register ring at 20 MHz, asynchronous to ``clk``. Every port is
-registered inside the block, and every port except the clocks and resets
-belongs to one of the two clocks as listed below.
+runs the register ring at 20 MHz, asynchronous to ``clk``. Either clock may
+run slower than this, at any ratio to the other. Every port is registered
+inside the block, and every port except the clocks and resets belongs to one
+of the two clocks as listed below.
 
 Ports
 -----
@@ -81,8 +82,11 @@ Output link
 Output pair j carries symbols 2j and 2j + 1 of the input stream, in order. The
 label and the sample are defined in the specification (Output). Block n's 128
 symbols leave once symbol 128n + 159 has been accepted and the block has been
-decided. ``out_ready`` may stay low for any time. The block then stops taking
-input once its buffers are full, and loses nothing.
+decided. The first blocks after a core reset may leave with single-cycle
+gaps. From block 16 on, at the full input with ``out_ready`` high,
+``out_valid`` stays high (2000 symbols per 1000 cycles). ``out_ready`` may
+stay low for any time. The block then stops taking input once its buffers are
+full, and loses nothing.
 
 Latency
 -------
@@ -91,7 +95,8 @@ The first output pair after a core reset comes a fixed number of cycles after
 the first input pair, provided that block 0 arrives without a gap. Number the
 rising edges of ``clk`` from the release of ``rst_n``, so that the first edge
 after the release is edge 1. If pair 0 is accepted at edge a and pairs 1 to 79
-at the 79 edges that follow, ``out_valid`` is first high at edge a + L.
+at the 79 edges that follow, ``out_valid`` is first sampled high at edge
+a + L.
 
 ========== =====
 a mod 4    L
@@ -123,9 +128,10 @@ position 0 last, then one load beat. The 16 bytes that come out meanwhile are
 the chain's earlier contents, which after a load are the fields then loaded.
 That is how the fields are read back.
 
-``ring_in_ready`` is low during a ring reset and for the two ``ring_clk``
-cycles of its synchronizer after it, and whenever the ring's two-beat output
-buffer could not take another beat. ``ring_out_valid`` is low during a ring
+``ring_in_ready`` is low during a ring reset and whenever the ring's two-beat
+output buffer could not take another beat. ``ring_in_ready`` is first sampled
+high at the fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises (the
+second with ``test_mode`` high). ``ring_out_valid`` is low during a ring
 reset.
 
 Field map
@@ -158,7 +164,8 @@ uses the copy that the core holds in the cycle in which symbol 128n - 32 is
 accepted. A load therefore takes effect at the first block whose first symbol
 is accepted after the transfer has ended. A load that must take effect at a
 given block is made while the input is held before that block's first symbol,
-and 40 ``ring_clk`` cycles are enough for the transfer.
+and 40 ``ring_clk`` cycles are enough for the transfer while ``clk`` runs at
+least as fast as ``ring_clk``.
 
 Resets
 ------
@@ -168,8 +175,14 @@ Event                               What is seen
 =================================== ===================================================================
 ``rst_n`` low                       ``in_ready`` and ``out_valid`` fall at once; every block in flight is lost
 ``rst_n`` released                  after the copy and the zero samples ``in_ready`` rises, and symbol 0 starts again
-``ring_rst_n`` low                  ``ring_in_ready`` and ``ring_out_valid`` fall; the chain and latest fields take their reset values
-``ring_rst_n`` released             ``ring_in_ready`` rises two ``ring_clk`` cycles later; the core's copy is unchanged
+``ring_rst_n`` low                  ``ring_in_ready`` and ``ring_out_valid`` fall; the chain and latest
+                                    fields take their reset values; beats held in the output buffer
+                                    are lost
+``ring_rst_n`` released             ``ring_in_ready`` is first sampled high at the fourth rising
+                                    ``ring_clk`` edge after ``ring_rst_n`` rises (the second with
+                                    ``test_mode`` high); the core's copy is unchanged
+``ring_rst_n`` low while core waits the core, waiting for its copy after a core reset, starts with
+                                    the earlier fields or the reset values; load the fields again
 ``ring_rst_n`` low during a copy    the core keeps its old copy or takes the complete new one
 ``rst_n`` low during a copy         the copy ends; the core copies again after its reset
 A load while the core is in reset   the core starts with the last fields loaded

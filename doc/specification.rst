@@ -267,6 +267,8 @@ pulls in only from about 10 degrees at 20 dB (15 degrees at 30 dB). The
 ``INITIAL_PHASE`` field must therefore lie within about 10 degrees of the
 carrier, or a quarter turn from it, for the first 6E blocks after a core
 reset. A start 40 degrees away locks 30 degrees off, which no turn repairs.
+Signal-to-noise ratios are Es/N0 at the block's input, Es being the mean
+energy of the 16 points.
 
 Output
 ------
@@ -399,8 +401,10 @@ reset during a transfer ends that transfer, and the core takes a fresh copy
 afterwards.
 
 A ring reset alone returns the chain and the latest fields to their reset
-values, holds ``ring_in_ready`` and ``ring_out_valid`` low, and never produces a
-copy, so the core keeps its copy and keeps running. A ring reset during a
+values, holds ``ring_in_ready`` and ``ring_out_valid`` low, and produces no
+copy of its own, so a running core keeps its copy and keeps running. A core
+that waits for its copy after a core reset starts with the earlier fields or
+the reset values, depending on timing, so load the fields again. A ring reset during a
 transfer ends it. The fields that the ring held for the transfer are not reset,
 so the core's copy is either the old one or the complete new one.
 
@@ -528,8 +532,10 @@ step:
    TH  = TH + ((E * PHASE_GAIN + FR + 1024) >>> 11)
    FR  = satF(FR + ((E + 128) >>> 8) * FREQ_GAIN)
 
-With ``FREQ_GAIN`` at zero every FR stays zero and the start phase gets no
-advance, so revision B's output equals revision A's bit for bit.
+With ``FREQ_GAIN`` at 0 since the last core reset every FR stays zero and
+the start phase gets no advance, so revision B's output equals revision A's
+bit for bit. A ``FREQ_GAIN`` set to 0 while running holds each chain's
+frequency until the next core reset.
 
 Frequency gain
 ~~~~~~~~~~~~~~
