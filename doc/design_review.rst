@@ -183,4 +183,14 @@ D3   The GDS was not repeatable byte for byte, so the manifest's  low      Fixed
                                                                            exactly.
 D4   doc/layout.png was 2.6 MB, not one small picture.            low      Fixed. make readme-picture draws the routed picture 1000 pixels  The picture in the README, with the SRAM
                                                                            wide in 32 colours: 138,689 bytes, run 23's final DEF.           rows, channels, notch and pin groups visible
+D7   CI and make signoff counted any failure of the floorplan     medium   Fixed. The check ends with status 3 and its own line when        The check on copies of a placed DEF of
+     check as the listed utilization miss, because the check had           utilization alone failed. CI and make signoff pass the floorplan revision A, judged by CI's and make
+     one exit status and signoff/pending listed the whole check.           step only then or on a full pass, and judge utilization as its   signoff's own steps: floorplan fails with a
+     A merge buffer turned to R90 on a placed DEF left CI                  own step under the key utilization, which signoff/pending lists. merge buffer at R90 or out_valid on the
+     passing.                                                                                                                               south edge (Repairs to the floorplan and
+                                                                                                                                            four-state checks)
+D8   The four-state check sent 600 cycles of traffic, but the     medium   Fixed in the testbench. It sends 3000 cycles, counts the cycles  make xcheck on both revisions' RTL: 3273 clk
+     first output pair leaves 1417 to 1419 cycles after the first          with out_valid high, and fails with out_valid never rose when    cycles checked, out_valid high in 1294; a
+     input pair, so out_valid was seen only at its reset value             there are none.                                                  copy with 600 cycles fails (Repairs to the
+     and the merge and output side never ran.                                                                                               floorplan and four-state checks)
 ==== ============================================================ ======== ================================================================ ============================================

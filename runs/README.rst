@@ -91,7 +91,9 @@ B10 are the release layouts; their overflow is the global router's last
 count. The logs of runs 22, B8, B9 and B11 were not
 kept, so their DRC count is not given, and utilization was not measured on
 B8 and B9. The
-floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_.
+floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_,
+and its utilization item judged apart from the others, with the four-state
+check's longer traffic, in `25_own_check_repairs.rst`_.
 
 RTL freeze
 ----------
@@ -130,4 +132,5 @@ outline and pins.
 .. _22_ci_final_checks.rst: 22_ci_final_checks.rst
 .. _23_clock_gating_estimate.rst: 23_clock_gating_estimate.rst
 .. _24_register_clock_gating.rst: 24_register_clock_gating.rst
+.. _25_own_check_repairs.rst: 25_own_check_repairs.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst

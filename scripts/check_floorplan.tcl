@@ -1,23 +1,37 @@
 # Floorplan and scan check
 
-set failures 0
+set failed_items {}
 
 proc report_item {name passed detail} {
   if {$passed} {
     puts "PASS $name: $detail"
   } else {
     puts "FAIL $name: $detail"
-    incr ::failures
+    lappend ::failed_items $name
   }
 }
 
+# Stop on an unusable input
+proc stop {} {
+  puts "check_floorplan: stopped, [llength $::failed_items] item(s) failed"
+  exit 1
+}
+
+# Report the outcome
+# End with status 3 when utilization alone failed. It is a listed miss of the
+# frozen outline, and CI and make signoff judge it apart from the other items.
 proc finish {} {
-  if {$::failures > 0} {
-    puts "check_floorplan: $::failures item(s) failed"
-    exit 1
+  set others [lsearch -all -inline -exact -not $::failed_items utilization]
+  if {[llength $::failed_items] == 0} {
+    puts "check_floorplan: all items passed"
+    exit 0
   }
-  puts "check_floorplan: all items passed"
-  exit 0
+  if {[llength $others] == 0} {
+    puts "check_floorplan: utilization failed, every other item passed"
+    exit 3
+  }
+  puts "check_floorplan: [llength $::failed_items] item(s) failed, [llength $others] of them other than utilization"
+  exit 1
 }
 
 proc microns {value} {
@@ -55,13 +69,13 @@ proc box_list {rect} {
 foreach name {PLACED_DEF GLOBAL_PLACEMENT_DEF FLOW_CONFIG LEF_FILES REVISION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     report_item inputs 0 "$name is not set"
-    finish
+    stop
   }
 }
 foreach path [concat $::env(PLACED_DEF) $::env(GLOBAL_PLACEMENT_DEF) $::env(FLOW_CONFIG) $::env(LEF_FILES)] {
   if {![file readable $path]} {
     report_item inputs 0 "$path cannot be read"
-    finish
+    stop
   }
 }
 
@@ -83,7 +97,7 @@ foreach name {CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
 foreach name {CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     report_item settings 0 "$name is not in $::env(FLOW_CONFIG)"
-    finish
+    stop
   }
 }
 
@@ -112,7 +126,7 @@ foreach blockage [$block getBlockages] {
 }
 if {$notch eq {}} {
   report_item notch 0 "no hard placement blockage covers the die's north-east corner"
-  finish
+  stop
 }
 lassign $notch notch_x notch_y
 set notch_width [expr {[lindex $die 2] - $notch_x}]
@@ -187,7 +201,7 @@ while {[gets $global_def line] >= 0} {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       report_item utilization 0 "master $master_name of the global placement is unknown"
-      finish
+      stop
     }
     if {[$master isBlock] || [regexp {fill|decap|tap} $master_name]} {
       continue

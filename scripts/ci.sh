@@ -44,6 +44,20 @@ verdict() {
     tail -n 1 "$step_log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
+# Pass the floorplan check when utilization alone failed
+# Utilization is judged as a step of its own from the check's log, so every
+# other item of the check must pass here.
+floorplan_verdict() {
+    "$@" 2>&1 && return 0
+    grep -qx "check_floorplan: utilization failed, every other item passed" "$step_log"
+}
+
+# Pass utilization on its line in the floorplan check's log
+utilization_item() {
+    grep -E "^(PASS|FAIL) utilization: " "$1"
+    grep -q "^PASS utilization: " "$1"
+}
+
 # Run one step into its log and report it against the pending list
 # A step runs only when every step that it needs has passed, and fails
 # otherwise. Its result goes to build/ci/KEY.status for the summary.
@@ -120,7 +134,8 @@ step routed "layout" verdict signoff run signoff/rsse.toml \
 (
     step final-report "layout" make final-checks
     step early "layout" verdict signoff run signoff/rsse.toml --early "$(make -s placed-def-path)" --out build/ci/early
-    step floorplan "layout" make check-floorplan
+    step floorplan "layout" floorplan_verdict make check-floorplan
+    step utilization "layout" utilization_item build/ci/floorplan.log
     step pins "layout" make check-pins
     step scan "layout" make scan-shift
 ) &
@@ -134,7 +149,7 @@ listed=0
 failures=""
 echo "=== summary"
 for key in model acquisition function xcheck compare bench-checks synth equivalence-synth layout \
-    routed final-report early floorplan pins scan equivalence-layout; do
+    routed final-report early floorplan utilization pins scan equivalence-layout; do
     note=""
     read -r result seconds note 2> /dev/null < "build/ci/$key.status" || result="no-result" seconds=0
     printf '%-20s %-9s %5s s%s\n' "$key" "$result" "$seconds" "${note:+, $note}"

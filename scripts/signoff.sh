@@ -58,6 +58,20 @@ whole_signoff() {
     tail -n 1 "$step_log" | grep -q "^SIGNOFF PASS"
 }
 
+# Pass the floorplan check when utilization alone failed
+# Utilization is judged as a step of its own from the check's log, so every
+# other item of the check must pass here.
+floorplan_verdict() {
+    "$@" 2>&1 && return 0
+    grep -qx "check_floorplan: utilization failed, every other item passed" "$step_log"
+}
+
+# Pass utilization on its line in the floorplan check's log
+utilization_item() {
+    grep -E "^(PASS|FAIL) utilization: " "$1"
+    grep -q "^PASS utilization: " "$1"
+}
+
 # Run one step into its log and judge it against its tree's pending list
 # A step runs only when every step that it needs has passed, and fails
 # otherwise. LABEL names the revision, KEY the row of signoff/pending that
@@ -120,14 +134,16 @@ wait
 (
     step rsse-a xcheck xcheck . "" make xcheck
     step rsse-a equiv-synth equivalence-synth . "rsse-a/synth" make equiv-synth
-    step rsse-a check-floorplan floorplan . "rsse-a/layout" make check-floorplan
+    step rsse-a check-floorplan floorplan . "rsse-a/layout" floorplan_verdict make check-floorplan
+    step rsse-a utilization utilization . "rsse-a/layout" utilization_item "$run_dir/rsse-a.check-floorplan.log"
     step rsse-a check-pins pins . "rsse-a/layout" make check-pins
     step rsse-a scan-shift scan . "rsse-a/layout" make scan-shift
     step rsse-a equiv-layout equivalence-layout . "rsse-a/layout" make equiv-layout
 
     step rsse-b xcheck xcheck "$revision_b" "rsse-b/revb-source" make xcheck
     step rsse-b equiv-synth equivalence-synth "$revision_b" "rsse-b/synth" make equiv-synth
-    step rsse-b check-floorplan floorplan "$revision_b" "rsse-b/layout" make check-floorplan REVISION=B
+    step rsse-b check-floorplan floorplan "$revision_b" "rsse-b/layout" floorplan_verdict make check-floorplan REVISION=B
+    step rsse-b utilization utilization "$revision_b" "rsse-b/layout" utilization_item "$run_dir/rsse-b.check-floorplan.log"
     step rsse-b check-pins pins "$revision_b" "rsse-b/layout" make check-pins
     step rsse-b scan-shift scan "$revision_b" "rsse-b/layout" make scan-shift
     step rsse-b equiv-layout equivalence-layout "$revision_b" "rsse-b/layout" make equiv-layout
@@ -153,9 +169,10 @@ wait
 failed=0
 listed=0
 for step_id in rsse-a/synth rsse-a/layout rsse-b/revb-source rsse-b/synth rsse-b/layout \
-    rsse-a/xcheck rsse-a/equiv-synth rsse-a/check-floorplan rsse-a/check-pins rsse-a/scan-shift \
-    rsse-a/equiv-layout rsse-b/xcheck rsse-b/equiv-synth rsse-b/check-floorplan rsse-b/check-pins \
-    rsse-b/scan-shift rsse-b/equiv-layout rsse/compare-revisions rsse/compare-revisions-netlist \
+    rsse-a/xcheck rsse-a/equiv-synth rsse-a/check-floorplan rsse-a/utilization rsse-a/check-pins \
+    rsse-a/scan-shift rsse-a/equiv-layout rsse-b/xcheck rsse-b/equiv-synth rsse-b/check-floorplan \
+    rsse-b/utilization rsse-b/check-pins rsse-b/scan-shift rsse-b/equiv-layout rsse/compare-revisions \
+    rsse/compare-revisions-netlist \
     rsse-a/signoff rsse-b/signoff; do
     status_file=$run_dir/${step_id/\//.}.status
     result="" seconds=0 note=""

@@ -4,7 +4,7 @@
 
 module rsse_xcheck_tb;
 
-  localparam int TRAFFIC_CYCLES = 600;
+  localparam int TRAFFIC_CYCLES = 3000;
   localparam int CYCLE_LIMIT = 20000;
   localparam logic [127:0] FIELDS = 128'h0000_205f_0000_0000_0000_0000_0000_0040;
 
@@ -92,6 +92,7 @@ module rsse_xcheck_tb;
   int checked_cycles = 0;
   int checked_ring_cycles = 0;
   int unknowns = 0;
+  int output_cycles = 0;
   int unsigned draws = 32'h1234_5679;
 
   function automatic void report_unknown(string name, logic value);
@@ -126,6 +127,8 @@ module rsse_xcheck_tb;
         report_unknown("in_ready", in_ready);
       if ($isunknown(out_valid))
         report_unknown("out_valid", out_valid);
+      if (out_valid === 1'b1)
+        output_cycles++;
     end
   end
 
@@ -199,10 +202,12 @@ module rsse_xcheck_tb;
       repeat (TRAFFIC_CYCLES) @(posedge clk);
       load_fields(FIELDS);
     join
-    $display("rsse_xcheck_tb: [%0d] %0d clk and %0d ring_clk cycles checked", cycle, checked_cycles,
-             checked_ring_cycles);
+    $display("rsse_xcheck_tb: [%0d] %0d clk and %0d ring_clk cycles checked, out_valid high in %0d", cycle,
+             checked_cycles, checked_ring_cycles, output_cycles);
     if (unknowns > 0)
       finish_fail($sformatf("%0d unknown values on the control outputs", unknowns));
+    if (output_cycles == 0)
+      finish_fail("out_valid never rose, so the output side went unchecked");
     if (!finished) begin
       $display("XCHECK PASS");
       $finish;
