@@ -194,3 +194,19 @@ D8   The four-state check sent 600 cycles of traffic, but the     medium   Fixed
      input pair, so out_valid was seen only at its reset value             there are none.                                                  copy with 600 cycles fails (Repairs to the
      and the merge and output side never ran.                                                                                               floorplan and four-state checks)
 ==== ============================================================ ======== ================================================================ ============================================
+
+Faults found on release 1.1's layouts
+-------------------------------------
+
+A reading of the design as it stood on layout runs 26 and B14 found the
+cases below. Layout runs 27 and B15 carry their fixes.
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+F2   With rst_n and ring_rst_n low from time zero and no falling  low      Fixed. Every check of state in the merge is evaluated only while make xcheck-reset: both resets held from
+     edge, the merge's assertions turn_table_kept, one_side,               the module's synchronized core reset is high. early_order and    time zero, traffic after the release, then
+     queue_kept, queue_read and store_kept checked state that the          late_order already sat in the reset's else branch, and           each of the five checks forced to fail once;
+     reset had not cleared: 22 failures at the first clk edge.             engines_apart checks only a parameter.                           it passes only on exactly those five. Before
+                                                                                                                                            the fix it failed with 27 failures.
+==== ============================================================ ======== ================================================================ ============================================

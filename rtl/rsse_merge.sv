@@ -429,7 +429,9 @@ module rsse_merge #(
 
   // Table and loop limits
   always_ff @(posedge clk) begin
-    turn_table_kept: assert ((turn_block - out_block) != 7'(TURN_ENTRIES));
+    if (rst_n) begin
+      turn_table_kept: assert ((turn_block - out_block) != 7'(TURN_ENTRIES));
+    end
     engines_apart: assert (ENGINES >= 4);
   end
 

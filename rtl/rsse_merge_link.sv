@@ -82,7 +82,9 @@ module rsse_merge_link #(
 
   // Both sides never wait at once
   always_ff @(posedge clk) begin
-    one_side: assert (!(push_early & push_late));
+    if (rst_n) begin
+      one_side: assert (!(push_early & push_late));
+    end
   end
 
 endmodule

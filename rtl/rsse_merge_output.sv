@@ -104,7 +104,9 @@ module rsse_merge_output #(
 
   // The merge sends a pair only against a credit
   always_ff @(posedge clk) begin
-    store_kept: assert (!to_store | (stored != COUNT_BITS'(STORE)) | from_store);
+    if (rst_n) begin
+      store_kept: assert (!to_store | (stored != COUNT_BITS'(STORE)) | from_store);
+    end
   end
 
 endmodule

@@ -66,8 +66,10 @@ module rsse_merge_queue #(
 
   // Reports have no back-pressure, and the queue is sized never to fill
   always_ff @(posedge clk) begin
-    queue_kept: assert (!push | pop | (count != (POINTER_BITS + 1)'(DEPTH)));
-    queue_read: assert (!pop | filled);
+    if (rst_n) begin
+      queue_kept: assert (!push | pop | (count != (POINTER_BITS + 1)'(DEPTH)));
+      queue_read: assert (!pop | filled);
+    end
   end
 
 endmodule

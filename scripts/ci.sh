@@ -105,6 +105,7 @@ step function "" verdict signoff run signoff/rsse.toml \
     step model "" python3 tests/check_model.py
     step acquisition "" python3 tests/check_model.py tests/cases/acquisition
     step xcheck "" make xcheck
+    step xcheck-reset "" make xcheck-reset
     step compare "" make compare-revisions
 
     # Run the bench with the index and input-buffer checks
@@ -148,7 +149,7 @@ failed=0
 listed=0
 failures=""
 echo "=== summary"
-for key in model acquisition function xcheck compare bench-checks synth equivalence-synth layout \
+for key in model acquisition function xcheck xcheck-reset compare bench-checks synth equivalence-synth layout \
     routed final-report early floorplan utilization pins scan equivalence-layout; do
     note=""
     read -r result seconds note 2> /dev/null < "build/ci/$key.status" || result="no-result" seconds=0

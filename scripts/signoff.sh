@@ -133,6 +133,7 @@ wait
 # alone then took up to 44.5 GB of the machine's 47 GB.
 (
     step rsse-a xcheck xcheck . "" make xcheck
+    step rsse-a xcheck-reset xcheck-reset . "" make xcheck-reset
     step rsse-a equiv-synth equivalence-synth . "rsse-a/synth" make equiv-synth
     step rsse-a check-floorplan floorplan . "rsse-a/layout" floorplan_verdict make check-floorplan
     step rsse-a utilization utilization . "rsse-a/layout" utilization_item "$run_dir/rsse-a.check-floorplan.log"
@@ -141,6 +142,7 @@ wait
     step rsse-a equiv-layout equivalence-layout . "rsse-a/layout" make equiv-layout
 
     step rsse-b xcheck xcheck "$revision_b" "rsse-b/revb-source" make xcheck
+    step rsse-b xcheck-reset xcheck-reset "$revision_b" "rsse-b/revb-source" make xcheck-reset
     step rsse-b equiv-synth equivalence-synth "$revision_b" "rsse-b/synth" make equiv-synth
     step rsse-b check-floorplan floorplan "$revision_b" "rsse-b/layout" floorplan_verdict make check-floorplan REVISION=B
     step rsse-b utilization utilization "$revision_b" "rsse-b/layout" utilization_item "$run_dir/rsse-b.check-floorplan.log"
@@ -169,8 +171,8 @@ wait
 failed=0
 listed=0
 for step_id in rsse-a/synth rsse-a/layout rsse-b/revb-source rsse-b/synth rsse-b/layout \
-    rsse-a/xcheck rsse-a/equiv-synth rsse-a/check-floorplan rsse-a/utilization rsse-a/check-pins \
-    rsse-a/scan-shift rsse-a/equiv-layout rsse-b/xcheck rsse-b/equiv-synth rsse-b/check-floorplan \
+    rsse-a/xcheck rsse-a/xcheck-reset rsse-a/equiv-synth rsse-a/check-floorplan rsse-a/utilization rsse-a/check-pins \
+    rsse-a/scan-shift rsse-a/equiv-layout rsse-b/xcheck rsse-b/xcheck-reset rsse-b/equiv-synth rsse-b/check-floorplan \
     rsse-b/utilization rsse-b/check-pins rsse-b/scan-shift rsse-b/equiv-layout rsse/compare-revisions \
     rsse/compare-revisions-netlist \
     rsse-a/signoff rsse-b/signoff; do
