@@ -19,9 +19,11 @@ SIM_MODELS := \
 SIM_DEFINES := +define+FUNCTIONAL
 BENCH_FILES := tb/rsse_tb.sv tb/rsse_index_checks.sv tb/rsse_buffer_checks.sv
 XCHECK_FILES := tb/rsse_xcheck_tb.sv
+XCHECK_RESET_FILES := tb/rsse_reset_hold_tb.sv
 
 # Runs, each with its plusargs
-BENCH_RUNS := workload stalls-1 stalls-2 outstall core_reset ring_reset ring_load startup copy_races loop_gain turns
+BENCH_RUNS := workload stalls-1 stalls-2 outstall core_reset ring_reset ring_load startup copy_races loop_gain turns \
+	signal_loss limit_2khz phase_step false_lock
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_stalls-1 := +test=stalls +seed=1
 BENCH_ARGS_stalls-2 := +test=stalls +seed=2
@@ -33,10 +35,14 @@ BENCH_ARGS_startup := +test=startup
 BENCH_ARGS_copy_races := +test=copy_races
 BENCH_ARGS_loop_gain := +test=loop_gain
 BENCH_ARGS_turns := +test=turns
+BENCH_ARGS_signal_loss := +test=signal_loss
+BENCH_ARGS_limit_2khz := +test=limit_2khz
+BENCH_ARGS_phase_step := +test=phase_step
+BENCH_ARGS_false_lock := +test=false_lock
 
 VL_BENCH := $(SIM_DIR)/verilator/rsse_tb
 
-.PHONY: bench bench-vl xcheck
+.PHONY: bench bench-vl xcheck xcheck-reset
 
 # A run passes on exit status 0 and a last line of BENCH PASS with no BENCH
 # FAIL anywhere. The Verilator runtime appends report lines that start with "- ".
@@ -80,6 +86,22 @@ xcheck: $(SIM_DIR)/design.f
 	$(SIM_TOOL) sim -f $(SIM_DIR)/design.f $(XCHECK_FILES) --top rsse_xcheck_tb --timescale $(SIM_TIMESCALE) \
 	  > $(SIM_DIR)/xcheck.log 2>&1; status=$$?; cat $(SIM_DIR)/xcheck.log; \
 	  test $$status = 0 && grep -qx 'XCHECK PASS' $(SIM_DIR)/xcheck.log
+
+# The same with both resets low from time zero, and the merge checks broken
+# once after the release. The testbench names each check that it breaks, and
+# the run passes only when the simulator reports exactly those failures, so a
+# check that acts in reset or never acts fails it. --error-exit 0 keeps the
+# expected failures out of the exit status.
+XCHECK_RESET_LOG = $(SIM_DIR)/xcheck_reset.log
+
+xcheck-reset: $(SIM_DIR)/design.f
+	$(SIM_TOOL) sim -f $(SIM_DIR)/design.f $(XCHECK_RESET_FILES) --top rsse_reset_hold_tb --timescale $(SIM_TIMESCALE) \
+	  --error-exit 0 > $(XCHECK_RESET_LOG) 2>&1; status=$$?; cat $(XCHECK_RESET_LOG); \
+	  failed=$$(grep -A1 '\[ProcAssertFail\]' $(XCHECK_RESET_LOG) | sed -n 's/^ *Time: [0-9]* *Scope: //p' | sort); \
+	  broken=$$(sed -n 's/^rsse_reset_hold_tb: \[[0-9]*\] expecting one failure of //p' $(XCHECK_RESET_LOG) | sort); \
+	  echo "xcheck-reset: $$(echo "$$failed" | grep -c .) assertion failures reported, $$(echo "$$broken" | grep -c .) expected"; \
+	  if test $$status = 0 && grep -qx 'RESET HOLD PASS' $(XCHECK_RESET_LOG) && test -n "$$broken" \
+	    && test "$$failed" = "$$broken"; then echo "xcheck-reset: PASS"; else echo "xcheck-reset: FAIL"; exit 1; fi
 
 # Revision comparison at zero frequency gain
 # Both revisions run the sustained workload from the project root, so that

@@ -8,9 +8,9 @@ set srams {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 puts "synth: rsse with ENGINES=$engines from [llength $sources] sources into $out_dir"
 
 # Read the slow corner, macros last
-# The cells come from the platform's copy of the Liberty, the revision that
-# sign-off times with.
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells come from the kit folder's Liberty, the slower of its two
+# revisions.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
