@@ -75,7 +75,8 @@
       "+test=ring_load",
       "+test=startup",
       "+test=copy_races",
-      "+test=loop_gain"
+      "+test=loop_gain",
+      "+test=false_lock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,11 +93,23 @@ alignment, and the frequency limit in the same document's Schedule section.
 A block starts from the phase of the block 24 earlier on the same engine,
 3072 symbols (12 us) before, and at 2 kHz the carrier turns 9 degrees in
 that time. A start 40 degrees from the carrier with a 3 kHz residual locks
-30 degrees off, which no quarter-turn correction repairs, and this case is
+the first 24 blocks 30 degrees off, so they are lost, and this case is
 listed as ``acquisition`` in ``signoff/pending``. Revision B starts its first
 24 blocks with no frequency, so the same limits hold for it at start-up.
 Once its chains run it follows a drifting carrier, as the specification
 describes.
+
+The block needs no core reset to recover from a false lock. A chain of
+blocks that slips 30 degrees, by noise near these limits, a phase step or a
+loss of signal, loses the block in which it slipped, and its next block
+starts corrected (*Sequence estimator specification*, False lock). After a
+loss of signal, once the input is back within these limits, every chain
+decodes again at most 48 blocks (6144 symbols) later. The output may then
+resume one, two or three quarter turns from its frame before the loss, so
+the frame synchronization after the demapper must resolve the quarter turn
+again, as it must after a core reset. In revision B a chain that slips
+starts again with no frequency, so it recovers only while the residual
+carrier is within 2 kHz.
 
 Hand-off folder
 ---------------

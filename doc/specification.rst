@@ -161,9 +161,9 @@ after the last step.
 
 At the start of block n every survivor has M = 0 and TH = TH0(n), where
 ``TH0(n) = INITIAL_PHASE * 256``, with block n's own snapshot of the field, for
-the first 6E blocks after a core reset and otherwise the aligned final phase of
-block n - 6E (see `Phase alignment`_). No ISI term is subtracted at step 0 of
-any block.
+the first 6E blocks after a core reset and otherwise the start value that
+block n - 6E passes on (see `False lock`_). No ISI term is subtracted at step
+0 of any block.
 
 Step k processes sample y = y[128n - 32 + k] for every survivor v:
 
@@ -237,7 +237,8 @@ with the point L[k]:
 
 Its output for step k is the label L[k] and the cleaned sample (zi, zq). Because
 the decided path is a survivor path, these equal the values that the trellis
-computed on that path.
+computed on that path. Re-tracking also sums the phase error of the decided
+inner points for the false-lock test (see `False lock`_).
 
 Phase alignment
 ---------------
@@ -258,17 +259,64 @@ Block 0 after a core reset has the turn ``T(0) = 0``. For n > 0,
    d    = (P160(n-1) - P32(n)) mod 65536
    T(n) = (T(n-1) + ((d + 8192) >> 14)) mod 4
 
-Block n's aligned final phase is ``PF(n) + 16384*T(n)`` (mod 65536), which
-starts block n + 6E.
+Block n's aligned final phase is ``PF(n) + 16384*T(n)`` (mod 65536).
 
 The alignment corrects quarter turns only. The outer ring repeats every 30
 degrees, so the decision-directed loop has false locks 30 degrees away and
 pulls in only from about 10 degrees at 20 dB (15 degrees at 30 dB). The
 ``INITIAL_PHASE`` field must therefore lie within about 10 degrees of the
 carrier, or a quarter turn from it, for the first 6E blocks after a core
-reset. A start 40 degrees away locks 30 degrees off, which no turn repairs.
-Signal-to-noise ratios are Es/N0 at the block's input, Es being the mean
-energy of the 16 points.
+reset. A start 40 degrees away locks 30 degrees off, and its chains are
+repaired one pass later by the false-lock test below. Signal-to-noise ratios
+are Es/N0 at the block's input, Es being the mean energy of the 16 points.
+
+False lock
+~~~~~~~~~~
+
+Each block starts from the block 6E earlier, so the blocks form 6E chains. A
+chain that settles in a false lock would pass its wrong phase on to every
+later block. Noise near the pull-in limit, a phase step, or the noise that an
+AGC gives while the signal is absent can all put a chain there. In a false
+lock the outer points fall on other outer points, but the inner points, which
+repeat only every 90 degrees, stay about 30 degrees from the nearest inner
+point. Re-tracking therefore measures the mean phase error of the decided
+inner points of steps 32 to 159. For an inner point with coordinates
+(si * R1C, sq * R1C), si and sq being +1 or -1, the error is E = R1C * (si*zq -
+sq*zi), so block n forms
+
+.. code-block:: text
+
+   QE(n) = sum over the decided inner points of (si*zq - sq*zi)
+   QW(n) = R1C * (number of decided inner points)
+
+   S(n) = +1   if 2*QE(n) > QW(n)
+          -1   if 2*QE(n) < -QW(n)
+           0   otherwise
+
+S(n) is not zero when the mean inner error exceeds a quarter of R1C, which
+is an angle of about 14.5 degrees, halfway to the false lock. Its sign is the
+direction in which the inner points pull the phase. Block n + 6E then starts
+from
+
+.. code-block:: text
+
+   TH0(n + 6E) = PF(n) + 16384*T(n) + 5461*S(n)      (mod 65536)
+
+so a chain found 30 degrees off moves a twelfth of a turn back towards true
+lock, or on to the next quarter turn, which the alignment then takes out.
+Only the block in which the chain slipped is lost, and its chain decodes
+again from its next block. At 20 dB, 15 dB and 17 dB no block of a chain in
+true lock was marked in the reference model's runs of 1,200 blocks each,
+and at 12 dB a few were, each then costing one block (Run records, False
+lock).
+
+After a loss of signal every chain may be anywhere when the signal returns.
+Each settles within its first block and is corrected in its second, so every
+chain decodes again at most 2 x 6E blocks (48 blocks, 6144 symbols at E = 4)
+after the input is back within the limits of the integration notes, without
+a core reset. The output may then resume a whole number of quarter turns
+from its frame before the loss, since nothing in a 16APSK (4+12) stream
+marks the quarter turn. A phase step is repaired in the same way.
 
 Output
 ------
@@ -304,12 +352,18 @@ Engine output              128 symbols / 192 cycles, all slots busy     2/3 per 
 ========================== ============================================ ======
 
 A block starts its forward pass once all its 192 symbols are in the input
-buffer, a slot is free and block n - 6E has its aligned final phase. The start
-phase is 6E blocks (3072 symbols, 12 us at 250 Msym/s) old, which suits the
-small residual carrier of a GEO link after upstream correction. At 2 kHz the
-carrier turns 9 degrees in that time, which the loop recovers in the warm-up
-steps at a ``PHASE_GAIN`` near 240. At 3 kHz (12 degrees) blocks start to slip
-at 20 dB, so revision A is specified for a residual carrier of at most 2 kHz.
+buffer, a slot is free and block n - 6E has its aligned final phase and its
+false-lock result S. At the full input, block n - 6E ends its re-tracking
+about 200 cycles before block n has all its symbols, so the wait for S costs
+no cycle. The start phase is 6E blocks (3072 symbols, 12 us at 250 Msym/s)
+old, which suits the small residual carrier of a GEO link after upstream
+correction. At 2 kHz the carrier turns 9 degrees in that time, which the loop
+recovers in the warm-up steps at a ``PHASE_GAIN`` near 240. Noise still
+carries an occasional block past the pull-in limit there (one block in
+24,000 in the reference model at 20 dB), and the false-lock test repairs its
+chain at the next pass, so only that block is lost. At 3 kHz (12 degrees)
+blocks start to slip at 20 dB far more often, so revision A is specified for
+a residual carrier of at most 2 kHz.
 
 Memories
 --------
@@ -503,14 +557,30 @@ Start of a block
 ~~~~~~~~~~~~~~~~
 
 The first 6E blocks after a core reset start every survivor with FR = 0 and
-TH = ``INITIAL_PHASE * 256``, as in revision A. Every later block n starts
-all four survivors with
+TH = ``INITIAL_PHASE * 256``, as in revision A. Every later block n whose
+block n - 6E has S = 0 starts all four survivors with
 
 .. code-block:: text
 
    FR0(n) = FF(n - 6E)
    TH0(n) = (PF(n - 6E) + 16384*T(n - 6E) + ((G * FF(n - 6E) + 1024) >>> 11))   (mod 65536)
    G      = 768E - 192
+
+A block n whose block n - 6E has S not zero starts as a chain does after a
+core reset, with no frequency:
+
+.. code-block:: text
+
+   FR0(n) = 0
+   TH0(n) = (PF(n - 6E) + 16384*T(n - 6E) + 5461*S(n - 6E))   (mod 65536)
+
+A chain's frequency drifts at random while the signal is absent, and a chain
+that kept it would start each pass far off and lock falsely again. From FR =
+0 it starts within the pull-in range whenever the residual carrier is within
+2 kHz, so revision B recovers as revision A does, within 2 x 6E blocks after
+the signal returns. A chain that slips while the loop follows a residual
+carrier beyond 2 kHz starts that far off and may stay falsely locked until the
+residual comes back within 2 kHz or the next core reset.
 
 where ``FF(n)`` is the FR of the best survivor of S_192 of block n, the
 survivor whose phase is PF(n). PF(n) is the phase for symbol 128n + 160, and
@@ -535,7 +605,8 @@ step:
 With ``FREQ_GAIN`` at 0 since the last core reset every FR stays zero and
 the start phase gets no advance, so revision B's output equals revision A's
 bit for bit. A ``FREQ_GAIN`` set to 0 while running holds each chain's
-frequency until the next core reset.
+frequency until the next core reset or until the chain's false-lock test
+restarts it at zero.
 
 Frequency gain
 ~~~~~~~~~~~~~~

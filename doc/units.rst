@@ -58,6 +58,11 @@ final phase of that block. A decided symbol i (0 to 127) of block n goes to bank
 i mod 2 at word ``64*(n mod 8) + i/2``. The merge word is {label 4, zi 10,
 zq 10}, and the merge applies the turn when it reads the word out.
 
+Each engine also keeps the false-lock result S of its blocks, which its
+re-tracking gives two cycles after a block's last decided step, and a block
+starts only once the block 6E before it has its final phase, its turn and its
+S (*Sequence estimator specification*, False lock).
+
 ``report_valid`` and ``sym_valid`` of engine e are separate signals, one set
 per engine. The merge takes bank b of engine (t + b) mod E in cycle t, only
 when its ring has room for the symbol's block. ``sym_take`` is a registered

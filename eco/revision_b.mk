@@ -3,8 +3,9 @@
 REVB_DIR := build/revb
 REVB_SOURCE := $(REVB_DIR)/src
 REVB_PATCH := eco/revision_b.patch
-REVB_CASES := frequency frequency_limit
-REVB_RUNS = $(BENCH_RUNS) $(REVB_CASES)
+REVB_CASES := frequency frequency_limit signal_loss_b
+REVB_EXTRA_RUNS := frequency_cases
+REVB_RUNS = $(BENCH_RUNS) $(REVB_CASES) $(REVB_EXTRA_RUNS)
 
 # The copy's Makefile includes this file, so eco/ is copied as well. The
 # copy builds into build/revb/build, which outlives a new copy, and its stages
@@ -50,6 +51,6 @@ revb-cases: $(REVB_SOURCE)/.patched
 # Every run of the bench on the patched RTL, revision B's own runs included
 revb-bench: $(REVB_SOURCE)/.patched
 	@status=0; $(MAKE) -k -C $(REVB_SOURCE) bench-vl BENCH_RUNS="$(REVB_RUNS)" \
-	  $(foreach run,$(REVB_CASES),BENCH_ARGS_$(run)=+test=$(run)) || status=$$?; \
+	  $(foreach run,$(REVB_CASES) $(REVB_EXTRA_RUNS),BENCH_ARGS_$(run)=+test=$(run)) || status=$$?; \
 	  grep -H '^FIGURE' $(REVB_SOURCE)/build/sim/vl/*.log; \
 	  test $$status = 0 || { echo "revb-bench: a run failed"; exit 1; }

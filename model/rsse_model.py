@@ -20,6 +20,7 @@ WARMUP = 32
 DECIDED = 128
 TRACEBACK_END = 31
 H1_SWITCH = 128
+SLIP_STEP = 5461
 
 SINQ = [
     0, 3, 6, 9, 13, 16, 19, 22, 25, 28, 31, 34, 37, 40, 43, 46,
@@ -151,6 +152,7 @@ class BlockResult:
         self.p160 = None
         self.pf = None
         self.best_final = None
+        self.slip = 0
         self.y = None
 
     def survivor_words(self):
@@ -279,6 +281,9 @@ def run_block(y192, fields, h1_next, th0):
     # re-tracking along the decided labels
     previous = result.labels[TRACEBACK_END]
     th = result.th_s32[previous >> 2]
+    inner = points[0][0]
+    inner_error = 0
+    inner_weight = 0
     for k in range(WARMUP, WARMUP + DECIDED):
         yi, yq = y192[k]
         h1i, h1q = h1_own if k < H1_SWITCH else h1_late
@@ -293,6 +298,18 @@ def run_block(y192, fields, h1_next, th0):
         assert th == trellis_th[k][label >> 2], "re-tracking phase differs from the trellis"
         result.samples[k] = (zi, zq)
         previous = label
+
+        # phase error of the inner points, in units of the inner coordinate
+        if label & 3 == 0:
+            sign_i, sign_q = INNER_SIGNS[label >> 2]
+            inner_error += sign_i * zq - sign_q * zi
+            inner_weight += inner
+
+    # a mean inner error beyond a quarter of the inner radius marks a false lock
+    if 2 * inner_error > inner_weight:
+        result.slip = 1
+    elif -2 * inner_error > inner_weight:
+        result.slip = -1
     return result
 
 
@@ -318,6 +335,7 @@ class StreamResult:
         self.turns = []
         self.blocks = []
         self.aligned = []
+        self.slips = []
 
 
 def block_input(filtered, n):
@@ -345,7 +363,7 @@ def run_stream_detail(pairs, loads, engines=ENGINES, progress=None, keep_blocks=
         if n < span:
             th0 = (values[15] << 8) & 0xFFFF
         else:
-            th0 = stream.aligned[n - span]
+            th0 = (stream.aligned[n - span] + SLIP_STEP * stream.slips[n - span]) & 0xFFFF
         following = field_values(per_block[n + 1])
         block = run_block(block_input(filtered, n), per_block[n], (following[10], following[11]), th0)
 
@@ -356,6 +374,7 @@ def run_stream_detail(pairs, loads, engines=ENGINES, progress=None, keep_blocks=
         previous_p160 = block.p160
         stream.turns.append(turn)
         stream.aligned.append((block.pf + 16384 * turn) & 0xFFFF)
+        stream.slips.append(block.slip)
 
         for k in range(WARMUP, WARMUP + DECIDED):
             zi, zq = rotate_sample(*block.samples[k], turn)
@@ -446,6 +465,7 @@ def check_case(directory, log=print):
     """Recompute a case and compare it with its expected outputs.
 
     Returns (mismatches, label errors against the truth or None, allowed errors).
+    Label errors count from the block that meta word 6 gives.
     """
     name = os.path.basename(os.path.normpath(directory))
     case = read_case(directory)
@@ -460,6 +480,8 @@ def check_case(directory, log=print):
         raise ValueError("%s: meta gives %d loads, loads.hex holds %d" % (name, meta[2], len(case["loads"])))
     if len(case["pairs"]) * 2 != 128 * meta[5] + 32:
         raise ValueError("%s: %d input symbols do not decide exactly %d blocks" % (name, 2 * len(case["pairs"]), meta[5]))
+    if meta[6] >= meta[5]:
+        raise ValueError("%s: meta counts label errors from block %d of %d" % (name, meta[6], meta[5]))
 
     start = time.time()
 
@@ -478,11 +500,13 @@ def check_case(directory, log=print):
                 log("%s: symbol %d (block %d) model %s, expected %s" % (name, j, j // 128, got, want))
             mismatches += 1
 
+    # label errors count from the case's first counted block
     errors = None
     if case["truth"] is not None:
         if len(case["truth"]) != len(outputs):
             raise ValueError("%s: truth.hex holds %d symbols, not %d" % (name, len(case["truth"]), len(outputs)))
-        errors = sum(1 for (label, _, _), truth in zip(outputs, case["truth"]) if label != truth)
+        counted = 128 * meta[6]
+        errors = sum(1 for (label, _, _), truth in zip(outputs[counted:], case["truth"][counted:]) if label != truth)
     return mismatches, errors, meta[3]
 
 

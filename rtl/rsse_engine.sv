@@ -37,6 +37,7 @@ module rsse_engine
   localparam int QUEUE_DEPTH = 2;
   localparam int BANK_CREDITS = QUEUE_DEPTH + 1;
   localparam int PHASES = 8;
+  localparam logic [15:0] SLIP_STEP = 16'd5461;
 
   logic engine_clk;
   logic engine_enable;
@@ -173,10 +174,16 @@ module rsse_engine
   // Aligned final phases, kept for the block 6 places later
   logic [15:0]       final_phase [PHASES];
   logic [1:0]        turn [PHASES];
+  logic [1:0]        slip [PHASES];
   logic [PHASES-1:0] final_known;
   logic [PHASES-1:0] turn_known;
+  logic [PHASES-1:0] slip_known;
   logic [2:0]        final_pointer;
   logic [2:0]        turn_pointer;
+  logic [2:0]        slip_pointer;
+  logic              slip_valid;
+  logic [1:0]        slip_value;
+  logic [15:0]       slip_offset;
 
   logic              end_valid;
   logic              end_memory;
@@ -185,7 +192,7 @@ module rsse_engine
   logic [15:0]       end_phase;
 
   assign phase_index = block_count + 3'd2;
-  assign phase_known = final_known[phase_index] && turn_known[phase_index];
+  assign phase_known = final_known[phase_index] && turn_known[phase_index] && slip_known[phase_index];
 
   // Gate the final phases on the end of a block
   logic final_clk;
@@ -205,14 +212,19 @@ module rsse_engine
     if (turn_hit) begin
       turn[turn_pointer] <= turn_value;
     end
+    if (slip_valid) begin
+      slip[slip_pointer] <= slip_value;
+    end
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       final_known <= '0;
       turn_known <= '0;
+      slip_known <= '0;
       final_pointer <= 3'd0;
       turn_pointer <= 3'd0;
+      slip_pointer <= 3'd0;
     end else begin
       for (int e = 0; e < PHASES; e++) begin
         if (end_valid && final_pointer == 3'(e)) begin
@@ -225,12 +237,20 @@ module rsse_engine
         end else if (start_take && !head_block.first && phase_index == 3'(e)) begin
           turn_known[e] <= 1'b0;
         end
+        if (slip_valid && slip_pointer == 3'(e)) begin
+          slip_known[e] <= 1'b1;
+        end else if (start_take && !head_block.first && phase_index == 3'(e)) begin
+          slip_known[e] <= 1'b0;
+        end
       end
       if (end_valid) begin
         final_pointer <= final_pointer + 3'd1;
       end
       if (turn_hit) begin
         turn_pointer <= turn_pointer + 3'd1;
+      end
+      if (slip_valid) begin
+        slip_pointer <= slip_pointer + 3'd1;
       end
     end
   end
@@ -263,8 +283,18 @@ module rsse_engine
   // Start the oldest block once its start phase and a survivor region are ready
   assign start_valid = head_waiting && (head_block.first || phase_known)
                     && survivor_used[start_parity] != 2'd3;
+
+  // Move the start of a falsely locked chain by a twelfth of a turn
+  always_comb begin
+    case (slip[phase_index])
+      2'b01:   slip_offset = SLIP_STEP;
+      2'b11:   slip_offset = -SLIP_STEP;
+      default: slip_offset = 16'd0;
+    endcase
+  end
+
   assign start_phase = head_block.first ? {head_block.initial_phase, 8'd0}
-                     : final_phase[phase_index] + {turn[phase_index], 14'd0};
+                     : final_phase[phase_index] + {turn[phase_index], 14'd0} + slip_offset;
 
   // Memories
   logic        input_read_even;
@@ -429,6 +459,8 @@ module rsse_engine
     .symbol_valid   (symbol_valid),
     .symbol_bank    (symbol_bank),
     .symbol_data    (symbol_data),
+    .slip_valid     (slip_valid),
+    .slip_value     (slip_value),
     .region_free    (region_free),
     .busy           (traceback_busy)
   );

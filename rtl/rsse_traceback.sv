@@ -43,6 +43,9 @@ module rsse_traceback
   output logic               symbol_bank,
   output logic        [32:0] symbol_data,
 
+  output logic               slip_valid,
+  output logic        [1:0]  slip_value,
+
   output logic        [1:0]  region_free,
   output logic               busy
 );
@@ -82,6 +85,20 @@ module rsse_traceback
 
   function automatic logic [1:0] next_region(input logic [1:0] region);
     return (region == 2'd2) ? 2'd0 : region + 2'd1;
+  endfunction
+
+  // Mark a false lock when the mean inner error passes a quarter of the inner coordinate
+  function automatic logic [1:0] slip_decision(input logic signed [19:0] error, input logic [14:0] weight);
+    logic signed [21:0] twice;
+    logic signed [21:0] limit;
+    twice = 22'(error) * 22'sd2;
+    limit = 22'(signed'({1'b0, weight}));
+    if (twice > limit)
+      return 2'b01;
+    else if (twice < -limit)
+      return 2'b11;
+    else
+      return 2'b00;
   endfunction
 
   // Record the block as the trellis passes its events
@@ -285,6 +302,8 @@ module rsse_traceback
   logic        [15:0] rr_phase;
   logic signed [8:0]  rr_isi_i;
   logic signed [8:0]  rr_isi_q;
+  logic signed [19:0] rr_inner_error;
+  logic        [14:0] rr_inner_weight;
   block_t             rr_block;
 
   logic               ru_active;
@@ -301,6 +320,8 @@ module rsse_traceback
   logic        [3:0]  ru_label;
   logic signed [16:0] ru_cross_i;
   logic signed [16:0] ru_cross_q;
+  logic signed [19:0] ru_inner_error;
+  logic        [14:0] ru_inner_weight;
   block_t             ru_block;
 
   // Rotate stage
@@ -451,6 +472,8 @@ module rsse_traceback
     ru_label <= init ? init_label : word[3:0];
     ru_cross_i <= (rr_active && rr_pending) ? cross_i : 17'sd0;
     ru_cross_q <= (rr_active && rr_pending) ? cross_q : 17'sd0;
+    ru_inner_error <= init ? 20'sd0 : rr_inner_error;
+    ru_inner_weight <= init ? 15'd0 : rr_inner_weight;
     ru_block <= init ? init_block : rr_block;
   end
 
@@ -465,6 +488,11 @@ module rsse_traceback
   logic signed [26:0] correction;
   logic        [26:0] phase_sum;
   logic               finished;
+  logic               inner_point;
+  logic signed [10:0] inner_term_i;
+  logic signed [10:0] inner_term_q;
+  logic signed [19:0] inner_error;
+  logic        [14:0] inner_weight;
 
   assign context_ru = !cycle_parity;
   assign following_step = ru_init ? 8'(FIRST_DECIDED_STEP) : ru_step + 8'd1;
@@ -496,6 +524,14 @@ module rsse_traceback
 
   assign finished = ru_step_done && ru_step == 8'(LAST_DECIDED_STEP);
 
+  // Sum the phase error of the decided inner points
+  // For an inner point at (si, sq) * inner, E / inner is si * zq - sq * zi.
+  assign inner_point = ru_step_done && ru_label[1:0] == 2'd0;
+  assign inner_term_q = (ru_label[3:2] == 2'd0 || ru_label[3:2] == 2'd1) ? 11'(ru_rotated_q) : -11'(ru_rotated_q);
+  assign inner_term_i = (ru_label[3:2] == 2'd0 || ru_label[3:2] == 2'd3) ? 11'(ru_rotated_i) : -11'(ru_rotated_i);
+  assign inner_error = ru_inner_error + (inner_point ? 20'(inner_term_q) - 20'(inner_term_i) : 20'sd0);
+  assign inner_weight = ru_inner_weight + (inner_point ? 15'(ru_block.inner) : 15'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rr_active <= 1'b0;
@@ -504,6 +540,7 @@ module rsse_traceback
       retrack_region[1] <= 2'd0;
       region_free <= 2'b00;
       symbol_valid <= 1'b0;
+      slip_valid <= 1'b0;
     end else begin
       rr_active <= ru_active && !finished;
       rr_pending <= ru_pending;
@@ -513,6 +550,7 @@ module rsse_traceback
         retrack_region[context_ru] <= next_region(retrack_region[context_ru]);
       end
       symbol_valid <= ru_step_done;
+      slip_valid <= finished;
     end
   end
 
@@ -521,11 +559,14 @@ module rsse_traceback
     rr_phase <= phase_sum[26:11];
     rr_isi_i <= (ru_init || ru_step_done) ? isi_i : ru_isi_i;
     rr_isi_q <= (ru_init || ru_step_done) ? isi_q : ru_isi_q;
+    rr_inner_error <= inner_error;
+    rr_inner_weight <= inner_weight;
     rr_block <= ru_block;
     symbol_bank <= ru_step[0];
+    slip_value <= slip_decision(inner_error, inner_weight);
     symbol_data <= {ru_block.tag, 6'((ru_step - 8'(FIRST_DECIDED_STEP)) >> 1), ru_label, ru_rotated_i, ru_rotated_q};
   end
 
-  assign busy = |ended || |traced || rr_active || ru_active || g_trace[0].active || g_trace[1].active;
+  assign busy = |ended || |traced || rr_active || ru_active || slip_valid || g_trace[0].active || g_trace[1].active;
 
 endmodule

@@ -105,6 +105,7 @@ module rsse_tb;
   int case_loads = 0;
   int case_allowed = 0;
   int case_blocks = 0;
+  int case_first_counted = 0;
   int decided_outputs = 0;
   bit truth_check = 1'b0;
 
@@ -235,6 +236,7 @@ module rsse_tb;
     case_loads = meta_mem[2];
     case_allowed = meta_mem[3];
     case_blocks = meta_mem[5];
+    case_first_counted = meta_mem[6];
     if (case_pairs < 80 || case_pairs > MAX_PAIRS || case_outputs > case_pairs || case_loads < 1 || case_loads > MAX_LOADS)
       fail($sformatf("case %s: meta.hex out of range (%0d pairs, %0d outputs, %0d loads)",
                      name, case_pairs, case_outputs, case_loads));
@@ -254,6 +256,8 @@ module rsse_tb;
       if (finished)
         return;
       $readmemh({directory, "truth.hex"}, truth_mem);
+      if (case_first_counted >= case_blocks)
+        fail($sformatf("case %s: label errors count from block %0d of %0d", name, case_first_counted, case_blocks));
     end
     if (load_mem[0][143:128] != 16'd0)
       fail($sformatf("case %s: the first load is for block %0d, not 0", name, load_mem[0][143:128]));
@@ -266,7 +270,8 @@ module rsse_tb;
     if (case_outputs > decided_outputs)
       fail($sformatf("case %s: %0d expected pairs, but only %0d can be decided", name, case_outputs, decided_outputs));
     note($sformatf("case %s: %0d blocks, %0d input pairs, %0d expected output pairs, %0d loads%s", name, case_blocks, case_pairs,
-                   case_outputs, case_loads, truth_check ? $sformatf(", at most %0d label errors", case_allowed) : ""));
+                   case_outputs, case_loads, truth_check ? $sformatf(", at most %0d label errors from block %0d", case_allowed,
+                   case_first_counted) : ""));
     if (decided_outputs > case_outputs)
       note($sformatf("case %s: output pairs %0d to %0d are decided but have no expected values, so only their count is checked",
                      name, case_outputs, decided_outputs - 1));
@@ -370,7 +375,7 @@ module rsse_tb;
         if (mismatches >= MISMATCH_LINES)
           fail(mismatch_text());
       end
-      if (truth_check && score_mode == SCORE_EXACT) begin
+      if (truth_check && score_mode == SCORE_EXACT && 2 * out_count >= 128 * case_first_counted) begin
         if (out_point0 !== truth_mem[2 * out_count])
           label_errors++;
         if (out_point1 !== truth_mem[2 * out_count + 1])
@@ -932,6 +937,52 @@ module rsse_tb;
     note($sformatf("%0d label errors against the transmitted symbols, at most %0d allowed", label_errors, case_allowed));
   endtask
 
+  // Judge the labels from the case's first counted block
+  task automatic check_labels();
+    if (!truth_check)
+      fail($sformatf("case %s has no transmitted symbols to check against", case_name));
+    $display("FIGURE %s_label_errors %0d", case_name, label_errors);
+    if (label_errors > case_allowed)
+      fail($sformatf("case %s: %0d label errors against the transmitted symbols from block %0d, at most %0d allowed",
+                     case_name, label_errors, case_first_counted, case_allowed));
+    note($sformatf("case %s: %0d label errors against the transmitted symbols from block %0d, at most %0d allowed",
+                   case_name, label_errors, case_first_counted, case_allowed));
+  endtask
+
+  task automatic run_labels(string name);
+    load_case(name);
+    cycle_limit = case_pairs * 4 + 40000;
+    bring_up(load_fields(0));
+    stream_loads();
+    finish_stream();
+    check_labels();
+  endtask
+
+  // The sign-off takes twelve bench runs at most, so it gets the three
+  // false-lock cases in one run, with a core reset and a ring load between
+  // them. The core must be held in reset before the next case is read, or
+  // the input driver would offer its pairs at once.
+  task automatic run_false_lock();
+    string names [3] = '{"signal_loss", "limit_2khz", "phase_step"};
+    for (int c = 0; c < 3; c++) begin
+      if (c == 0) begin
+        load_case(names[c]);
+        cycle_limit = case_pairs * 4 + 40000;
+        bring_up(load_fields(0));
+      end else begin
+        core_reset_assert();
+        load_case(names[c]);
+        cycle_limit = cycle + case_pairs * 4 + 40000;
+        load_ring(load_fields(0), 8'(c));
+        wait_ring_cycles(40);
+        core_reset_release();
+      end
+      stream_loads();
+      finish_stream();
+      check_labels();
+    end
+  endtask
+
   task automatic check_prefix();
     if (mismatches > 0)
       fail(mismatch_text());
@@ -1072,6 +1123,10 @@ module rsse_tb;
       "startup": run_startup();
       "loop_gain": run_loop_gain();
       "copy_races": run_copy_races();
+      "signal_loss": run_labels("signal_loss");
+      "limit_2khz": run_labels("limit_2khz");
+      "phase_step": run_labels("phase_step");
+      "false_lock": run_false_lock();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     if (!finished) begin

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import rsse_model as model  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
-REQUIRED = ["workload", "short", "load", "startup", "loop_gain"]
+REQUIRED = ["workload", "short", "load", "startup", "loop_gain", "signal_loss", "limit_2khz", "phase_step"]
 DIGITS = {"meta.hex": 8, "input.hex": 8, "expected.hex": 10, "loads.hex": 36, "truth.hex": 1}
 NO_TRUTH = 0xFFFFFFFF
 
@@ -55,7 +55,9 @@ def check(directory):
             print("%s: meta allows %d label errors but truth.hex is missing" % (name, allowed))
             passed = False
         else:
-            print("%s: %d label errors against the transmitted symbols, %d allowed" % (name, errors, allowed))
+            first = model.read_hex(os.path.join(directory, "meta.hex"))[6]
+            print("%s: %d label errors against the transmitted symbols from block %d, %d allowed" % (
+                name, errors, first, allowed))
             passed = passed and errors <= allowed
     return passed
 

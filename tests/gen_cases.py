@@ -20,6 +20,7 @@ NO_TRUTH = 0xFFFFFFFF
 CHANNEL_A = [0.15 * np.exp(0.6j), 1.0, 0.30 * np.exp(-0.9j)]
 CHANNEL_B = [0.12 * np.exp(-1.1j), 1.0, 0.25 * np.exp(0.5j)]
 CHANNEL_C = [0.08 * np.exp(2.0j), 1.0, 0.03 * np.exp(-0.4j)]
+CHANNEL_FLAT = [1.0]
 
 
 def transmit_points(ring_ratio):
@@ -108,10 +109,19 @@ def build(config):
         received[start:end] = filtered[history + start:history + end]
     k = np.arange(length)
     carrier = math.radians(config["carrier_deg"]) + 2 * math.pi * config["frequency_hz"] / SYMBOL_RATE * k
+    if "phase_step" in config:
+        start, degrees = config["phase_step"]
+        carrier[start:] += math.radians(degrees)
     energy = np.mean(np.abs(points) ** 2) * scale ** 2
     sigma = math.sqrt(energy / 10 ** (config["snr_db"] / 10) / 2)
     noise = sigma * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
     received = scale * received * np.exp(1j * carrier) + noise
+
+    # signal absent, as an AGC gives it: noise alone at the signal's mean power
+    if "silence" in config:
+        start, count = config["silence"]
+        spread = math.sqrt((energy + 2 * sigma ** 2) / 2)
+        received[start:start + count] = spread * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
 
     # level step, as after an AGC transient
     if "overdrive" in config:
@@ -139,7 +149,20 @@ def build(config):
     truth = [model.rotate_label(int(labels[history + j - delay]), turn0) for j in range(128 * blocks)]
 
     stream = model.run_stream_detail(pairs, loads)
-    errors = sum(1 for (label, _, _), want in zip(stream.outputs, truth) if label != want)
+
+    # After a loss of signal the output may resume a whole number of quarter
+    # turns away. Such a case takes one frame for all its counted blocks
+    # together, the one with the fewest label errors, so that a block that
+    # resumes in another frame still counts as wrong.
+    counted = 128 * config.get("first_counted", 0)
+    resume_turn = 0
+    if config.get("resume_frame"):
+        def frame_errors(turns):
+            return sum(1 for (label, _, _), want in zip(stream.outputs[counted:], truth[counted:])
+                       if label != model.rotate_label(want, turns))
+        resume_turn = min(range(4), key=frame_errors)
+        truth[counted:] = [model.rotate_label(want, resume_turn) for want in truth[counted:]]
+    errors = sum(1 for (label, _, _), want in zip(stream.outputs[counted:], truth[counted:]) if label != want)
     return {
         "pairs": pairs,
         "loads": loads,
@@ -148,6 +171,7 @@ def build(config):
         "turns": stream.turns,
         "delay": delay,
         "errors": errors,
+        "resume_turn": resume_turn,
         "clipped": clipped,
         "designs": designs,
     }
@@ -158,7 +182,8 @@ def write_case(name, config, case):
     os.makedirs(directory, exist_ok=True)
     outputs = case["outputs"]
     allowed = config.get("allowed_errors", NO_TRUTH)
-    meta = [len(case["pairs"]), len(outputs) // 2, len(case["loads"]), allowed, case["delay"], config["blocks"], 0, 0]
+    meta = [len(case["pairs"]), len(outputs) // 2, len(case["loads"]), allowed, case["delay"], config["blocks"],
+            config.get("first_counted", 0), 0]
     model.write_hex(os.path.join(directory, "meta.hex"), meta, 8, HEADER)
     model.write_hex(os.path.join(directory, "input.hex"), [model.pack_input(p) for p in case["pairs"]], 8, HEADER)
     model.write_hex(os.path.join(directory, "expected.hex"),
@@ -227,6 +252,39 @@ CASES = {
         ],
         "allowed_errors": 16,
     },
+    # The signal is absent for blocks 30 to 59, and the input holds only the
+    # noise that an AGC ahead of the estimator gives. Label errors count from block 108,
+    # 48 blocks after the signal is back, in the quarter-turn frame in which
+    # the output resumes.
+    "signal_loss": {
+        "seed": 21, "blocks": 360, "scale": 96, "ring_ratio": 95, "snr_db": 20.0,
+        "carrier_deg": 30.0, "frequency_hz": 400.0, "start_offset_deg": 2.0,
+        "channels": [{"channel": CHANNEL_FLAT, "start": 0, "block": 0, "phase_gain": 240}],
+        "silence": (128 * 30, 128 * 30),
+        "first_counted": 108, "resume_frame": True,
+        "allowed_errors": 32,
+    },
+    # A residual carrier at the 2 kHz limit, where noise now and then carries
+    # a block past the pull-in range. The seed was picked so that this happens
+    # to block 176. Only that block may be lost, so the allowed errors are one
+    # block's 128 labels and 32 for noise.
+    "limit_2khz": {
+        "seed": 293, "blocks": 400, "scale": 96, "ring_ratio": 95, "snr_db": 20.0,
+        "carrier_deg": 45.0, "frequency_hz": -2000.0, "start_offset_deg": 0.0,
+        "channels": [{"channel": CHANNEL_FLAT, "start": 0, "block": 0, "phase_gain": 240}],
+        "allowed_errors": 160,
+    },
+    # The carrier phase steps by 40 degrees at block 30, and every chain
+    # starts its next pass in a false lock. Label errors count from block 78,
+    # 48 blocks after the step.
+    "phase_step": {
+        "seed": 23, "blocks": 230, "scale": 96, "ring_ratio": 95, "snr_db": 20.0,
+        "carrier_deg": 45.0, "frequency_hz": 0.0, "start_offset_deg": 0.0,
+        "channels": [{"channel": CHANNEL_FLAT, "start": 0, "block": 0, "phase_gain": 240}],
+        "phase_step": (128 * 30, 40.0),
+        "first_counted": 78,
+        "allowed_errors": 32,
+    },
     # The start-up condition of the plan's review: the carrier 40 degrees from
     # the initial phase and a 3 kHz residual. It lies outside the loop's
     # pull-in range and is kept as a known miss.
@@ -247,10 +305,13 @@ def main():
         start = time.time()
         print("%s: %d blocks, seed %d" % (name, config["blocks"], config["seed"]), flush=True)
         case = build(config)
-        symbols = len(case["outputs"])
-        print("%s: delay %d, %d clipped inputs, %d label errors in %d symbols (SER %.2e), %.1f s" % (
-            name, case["delay"], case["clipped"], case["errors"], symbols, case["errors"] / symbols,
+        first = config.get("first_counted", 0)
+        symbols = len(case["outputs"]) - 128 * first
+        print("%s: delay %d, %d clipped inputs, %d label errors in %d symbols from block %d (SER %.2e), %.1f s" % (
+            name, case["delay"], case["clipped"], case["errors"], symbols, first, case["errors"] / symbols,
             time.time() - start), flush=True)
+        if config.get("resume_frame"):
+            print("%s: output resumes %d quarter turns from block 0's frame" % (name, case["resume_turn"]), flush=True)
         changes = [(n, t) for n, t in enumerate(case["turns"]) if n == 0 or t != case["turns"][n - 1]]
         print("%s: turn from block: %s" % (name, ", ".join("%d from %d" % (t, n) for n, t in changes)), flush=True)
         for block, fields in case["loads"]:
