@@ -10,11 +10,10 @@ export PLATFORM = ihp-sg13g2
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-# The cells are timed with the platform's copy of the kit's Liberty
-# (revision 0.1.3), which sign-off reads. The kit folder's own revision 0.1.4
-# times setup 0.24 to 0.32 ns slower, so repair against it added cells that
-# sign-off does not need.
-CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The cells are timed with the kit folder's Liberty (revision 0.1.4), the
+# slower of the two revisions in setup and in hold. Sign-off reads the
+# platform's copy (revision 0.1.3), so the block closes against both.
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
