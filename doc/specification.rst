@@ -305,10 +305,10 @@ from
 so a chain found 30 degrees off moves a twelfth of a turn back towards true
 lock, or on to the next quarter turn, which the alignment then takes out.
 Only the block in which the chain slipped is lost, and its chain decodes
-again from its next block. At 20 dB, 15 dB and 17 dB no block of a chain in
-true lock was marked in the reference model's runs of 1,200 blocks each,
-and at 12 dB a few were, each then costing one block (Run records, False
-lock).
+again from its next block. In the reference model no block of a chain in
+true lock was marked in 1,200 blocks each at 15, 17 and 20 dB, and six were at
+12 dB, each then costing one block (Run records, False lock and closure at
+both Liberty revisions).
 
 After a loss of signal every chain may be anywhere when the signal returns.
 Each settles within its first block and is corrected in its second, so every
@@ -361,7 +361,8 @@ correction. At 2 kHz the carrier turns 9 degrees in that time, which the loop
 recovers in the warm-up steps at a ``PHASE_GAIN`` near 240. Noise still
 carries an occasional block past the pull-in limit there (one block in
 24,000 in the reference model at 20 dB), and the false-lock test repairs its
-chain at the next pass, so only that block is lost. At 3 kHz (12 degrees)
+chain at the next pass, so only that block is lost (Run records, False lock
+and closure at both Liberty revisions). At 3 kHz (12 degrees)
 blocks start to slip at 20 dB far more often, so revision A is specified for
 a residual carrier of at most 2 kHz.
 

@@ -44,6 +44,7 @@ Run   Outline (um)               Stage        WNS      TNS      Hold   Overflow 
 24    3258.72 x 2411.64          routing      +0.135   0.000    +0.078 2163      0     72.0%     `24_register_clock_gating.rst`_
 25    3258.72 x 2411.64          GDS          -0.261   -58.399  +0.087           0               `24_register_clock_gating.rst`_
 26    3258.72 x 2411.64          GDS          +0.117   0.000    +0.089 797       0     71.1%     `24_register_clock_gating.rst`_
+27    3258.72 x 2411.64          GDS, views   +0.062   0.000    +0.107 996       0     73.0%     `26_false_lock_and_liberty.rst`_
 T1    3258.72 x 2411.64          routing      -0.032   -0.059   +0.100 1366      0     73.1%     `06_trial_synthesis.rst`_
 T2    3258.72 x 2411.64          placement    +0.202   0.000                           73.1%     `06_trial_synthesis.rst`_
 T3    none                       synthesis                                                       `11_two_engines.rst`_
@@ -61,6 +62,7 @@ B11   3258.72 x 2411.64          routing      -0.258            +0.078          
 B12   3258.72 x 2411.64          GDS          -0.167            +0.049                           `24_register_clock_gating.rst`_
 B13   3258.72 x 2411.64          routing      -0.147   -0.213   +0.029                           `24_register_clock_gating.rst`_
 B14   3258.72 x 2411.64          GDS          +0.050   0.000    +0.038 1575      0     82.8%     `24_register_clock_gating.rst`_
+B15   3258.72 x 2411.64          GDS, views   +0.180   0.000    +0.104 811       0     85.2%     `26_false_lock_and_liberty.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
@@ -93,7 +95,11 @@ kept, so their DRC count is not given, and utilization was not measured on
 B8 and B9. The
 floorplan check on a damaged DEF is recorded in `07_check_on_bad_input.rst`_,
 and its utilization item judged apart from the others, with the four-state
-check's longer traffic, in `25_own_check_repairs.rst`_.
+check's longer traffic, in `25_own_check_repairs.rst`_. Runs 27 and B15
+carry the false-lock test and the merge's assertions out of reset, and are
+repaired against the kit folder's cell Liberty (revision 0.1.4) while their
+WNS and hold here are the final timing report's with sign-off's 0.1.3
+(`26_false_lock_and_liberty.rst`_).
 
 RTL freeze
 ----------
@@ -133,4 +139,5 @@ outline and pins.
 .. _23_clock_gating_estimate.rst: 23_clock_gating_estimate.rst
 .. _24_register_clock_gating.rst: 24_register_clock_gating.rst
 .. _25_own_check_repairs.rst: 25_own_check_repairs.rst
+.. _26_false_lock_and_liberty.rst: 26_false_lock_and_liberty.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst

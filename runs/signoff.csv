@@ -1,21 +1,24 @@
 name,figure,value
+rsse-a,bench_limit_2khz_label_errors,96
+rsse-a,bench_phase_step_label_errors,2
+rsse-a,bench_signal_loss_label_errors,1
 rsse-a,bench_startup_label_errors,4
 rsse-a,bench_symbols_per_kcycle,2000
 rsse-a,bench_symbols_per_kcycle_after_stall,2000
 rsse-a,bench_turns_label_errors,2
-rsse-a,cell_area_um2,3.58583e+06
+rsse-a,cell_area_um2,3.64347e+06
 rsse-a,core_area_um2,7.76127e+06
 rsse-a,die_area_um2,7.85886e+06
-rsse-a,excepted_endpoints,3553
+rsse-a,excepted_endpoints,3645
 rsse-a,exceptions,21
-rsse-a,hold_slack_ns,0.096887
+rsse-a,hold_slack_ns,0.107118
 rsse-a,max_delays_ns,98
 rsse-a,period_ns,8
-rsse-a,power_mw,282.607
-rsse-a,setup_slack_ns,0.184277
-rsse-a,synth_cells,243422
-rsse-a,timed_endpoints,79362
-rsse-a,wire_length_um,1.12155e+07
+rsse-a,power_mw,236.139
+rsse-a,setup_slack_ns,0.062146
+rsse-a,synth_cells,246056
+rsse-a,timed_endpoints,81186
+rsse-a,wire_length_um,1.12158e+07
 rsse-b,bench_frequency_label_errors,3
 rsse-b,bench_startup_label_errors,4
 rsse-b,bench_symbols_per_kcycle,2000

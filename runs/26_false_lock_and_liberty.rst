@@ -1,0 +1,122 @@
+False lock and closure at both Liberty revisions
+================================================
+
+Layout runs 27 and B15 carry three mends of the design as it stood on runs
+26 and B14: the recovery from false lock, the merge's assertions out of
+reset, and closure against both revisions of the kit's cell Liberty.
+
+False lock
+----------
+
+Every block after the first 6E starts from the aligned final phase of the
+block 6E earlier, so the blocks form 24 chains. Nothing detected the
+30-degree false locks that *Sequence estimator specification*, Phase
+alignment, describes, and a chain that entered one passed its wrong phase on
+to every later block. The output followed the specification's equations bit
+for bit, so the fault was in the specification. Three inputs showed it, all
+with ``TAP0_I`` 64, every other tap and ``H1`` 0, ``RING_RATIO`` 95 and
+``PHASE_GAIN`` 240 at 20 dB: 30 blocks of noise alone in the middle of a
+stream (a loss of signal), a residual of -2 kHz, and a 40-degree phase step.
+
+The mend is the false-lock test of the specification's False lock section.
+Re-tracking sums the phase error of the decided inner points, which repeat
+only every 90 degrees, and a mean error beyond a quarter of the inner
+coordinate moves the chain's next start by a twelfth of a turn. In revision B
+the next block of a marked chain also starts with no frequency. Kept, the
+frequency that a chain drifted to while the signal was absent made every
+chain of revision B start far off again at each pass. In 12 draws of a loss
+of signal on revision B's model, made by a driver script that is not in the
+repository, none had recovered 140 blocks after the return with the
+frequency kept. With the restart from zero frequency, the last wrong block in
+the same draws was at most 47 blocks after the return.
+
+The three cases below were added to the testbench and the model check. The
+pre-fix figures are the committed model of commit ``148a5ee`` on the same
+inputs, and the pre-fix RTL failed every one of these bench runs in both
+simulators, on outputs and on labels.
+
+================ ================================================ ======= ================ ==============
+Case             Input                                            Allowed Before the mend  After the mend
+================ ================================================ ======= ================ ==============
+signal_loss      360 blocks, noise alone in blocks 30 to 59,      32      4994             1
+                 counted from block 108
+limit_2khz       400 blocks at -2 kHz on ``INITIAL_PHASE``,        160     984              96
+                 seed 293, one slip at block 176
+phase_step       230 blocks, 40 degrees at block 30, counted      32      14873            2
+                 from block 78
+signal_loss_b    ``signal_loss`` in revision B at ``FREQ_GAIN``   32      26299            2
+                 20
+================ ================================================ ======= ================ ==============
+
+After the mend the 96 label errors of ``limit_2khz`` all lie in block 176,
+and its chain decodes again from block 200. ``signal_loss_b`` resumes one
+quarter turn from block 0's frame, which the case's truth takes from the
+counted blocks as a whole. Every earlier case gave the same outputs with the
+mended model, except ``acquisition``, whose chains are now repaired from block
+24 on in another quarter-turn frame (4292 label errors in block 0's frame,
+4035 before).
+
+``tests/false_lock_draws.py`` gives the figures that the specification
+quotes, from the case generator and the model with four workers (1 min 47 s):
+
+.. code-block:: text
+
+   limit: 24000 blocks at -2 kHz, 20 dB: 1 marked, 1 wrong, 0 wrong also in the chain's next block
+   snr: 1200 blocks at 500 Hz, 12 dB: 6 marked, 1188 wrong
+   snr: 1200 blocks at 500 Hz, 15 dB: 0 marked, 10 wrong
+   snr: 1200 blocks at 500 Hz, 17 dB: 0 marked, 0 wrong
+   snr: 1200 blocks at 500 Hz, 20 dB: 0 marked, 0 wrong
+   loss: 40 draws of 200 blocks, noise alone in blocks 30 to 59: latest wrong block 83, wrong blocks from block 108 on: 0
+
+A block is wrong there with more than 8 label errors, and the loss of signal
+is judged in the frame of its last 36 blocks. The draws are of revision A
+only. Revision B's figure rests on ``signal_loss_b`` and on the 12 model
+draws above. The test marks no block at 15 dB and above, and the RTL adds no
+path to the trellis loop: the sums ride in the re-tracking pipeline with
+their context, and the engine adds the offset where it already adds the
+turn.
+
+Assertions in reset
+-------------------
+
+With both resets low from time zero and no falling edge, five assertions in
+the merge checked state that the reset had not cleared, with 22 failures at
+the first ``clk`` edge. They now act only while the module's core reset is
+high. ``make xcheck-reset`` holds both resets from time zero. On the
+pre-fix RTL it reported 27 assertion failures against the 5 that it forces
+after the release, and it passes after the mend on both revisions.
+
+Closure at both Liberty revisions
+---------------------------------
+
+Runs 26 and B14 were repaired against the platform's copy of the cell
+Liberty (revision 0.1.3), which sign-off reads. Timed with the kit folder's
+revision 0.1.4 they missed func setup at the slow corner by 0.323 ns (A) and
+0.426 ns (B), and hold at the fast corner. Runs 27 and B15 were synthesized
+and laid out against 0.1.4 and timed for the final report with 0.1.3, as
+sign-off times them. The outline, pins, floorplan and every other setting are
+those of runs 26 and B14.
+
+============================== ============== ============== ============== ==============
+Figure                         Run 26         Run 27         Run B14        Run B15
+============================== ============== ============== ============== ==============
+Utilization                    71.11%         73.01%         82.76%         85.21%
+ECO stage setup, 0.1.4         n/a            +0.016 ns      n/a            +0.044 ns
+ECO stage hold, 0.1.4          n/a            +0.090 ns      n/a            +0.061 ns
+Final func setup slow, 0.1.3   +0.117 ns      +0.062 ns      +0.050 ns      +0.180 ns
+Final func hold fast, 0.1.3    +0.089 ns      +0.107 ns      +0.038 ns      +0.104 ns
+Router violations at the end   0              0              0              0
+============================== ============== ============== ============== ==============
+
+The ECO stage stopped its setup repair at +0.016 ns on run 27 where further
+steps "gained less than they cost" in area. Its worst endpoints were an
+input buffer's read register in engine 1 and the trellis's phase error
+registers in engine 3. The global routes ended with an overflow of 996
+tracks (run 27) and 811 (run B15), against 797 and 1575 on runs 26 and B14,
+and the detailed router ended with no violation on both.
+
+Synthesis gave 246,074 cells for run 27 (240,362 logic cells and 18,956
+flip-flops) and 278,798 for run B15 (23,404 flip-flops). The floorplan check
+passed every item but utilization on both runs, and the
+pin order matched ``flow/pin_order.txt``. A new synthesis of the committed
+RTL equals each run's netlist byte for byte.
