@@ -217,4 +217,10 @@ F2   With rst_n and ring_rst_n low from time zero and no falling  low      Fixed
      queue_kept, queue_read and store_kept checked state that the          late_order already sat in the reset's else branch, and           each of the five checks forced to fail once;
      reset had not cleared: 22 failures at the first clk edge.             engines_apart checks only a parameter.                           it passes only on exactly those five. Before
                                                                                                                                             the fix it failed with 27 failures.
+F3   Runs 26 and B14 were closed against the platform's cell      medium   Fixed. Synthesis and every layout stage read revision 0.1.4, the make handoff-sta on runs 27 and B15 with
+     Liberty (revision 0.1.3), which sign-off reads. With the kit          slower in setup and hold, and the final report and sign-off read both revisions: every figure positive, worst
+     folder's revision 0.1.4 the hand-off check gave -0.323 ns             0.1.3. Runs 27 and B15 close at both; revision A keeps only      +0.0149 ns (A) and +0.0441 ns (B) setup and
+     (A) and -0.426 ns (B) of func setup at the slow corner and            +0.015 ns of setup with 0.1.4.                                   +0.0897 ns and +0.0611 ns hold with 0.1.4;
+     hold misses at the fast corner, so a chip team with the                                                                                SIGNOFF PASS on both with 0.1.3.
+     kit's current Liberty would see a block that is not closed.
 ==== ============================================================ ======== ================================================================ ============================================

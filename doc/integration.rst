@@ -192,23 +192,18 @@ sign-off).
   platform's copy of the kit's Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/
   lib``), which is revision 0.1.3 of the cells' timing. The kit's own folder
   (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``) holds revision 0.1.4,
-  which adds pin capacitance ranges and times these layouts slower: up to
-  0.116 ns less func setup slack, 0.30 ns less shift setup slack (of over
-  12 ns), 0.06 ns less hold slack at the slow corner and 0.021 ns less at the
-  fast corner; revision B's worst func setup falls from +0.036 to +0.001 ns. Every figure stays positive, but a chip timed with revision 0.1.4 has
-  almost no setup margin left in revision B. The layout itself was built with
-  revision 0.1.4. The SRAMs' Liberty is the kit's in both cases.
-  The layouts of release 1.1 (runs 26 and B14) are built and closed with
-  revision 0.1.3, the one that sign-off reads, and **miss with revision
-  0.1.4**: func setup at the slow corner by 0.323 ns (A) and 0.426 ns (B),
-  hold at the fast corner by 0.011 ns (A) and 0.086 ns (B), and revision B's
-  hold at the slow corner by 0.047 ns (Run records, Register clock gating).
-  A chip that times with revision 0.1.4 must not take these layouts as
-  closed; the block is signed off against revision 0.1.3 only.
+  which adds pin capacitance ranges and times these layouts slower in setup
+  and in hold. The layouts are synthesized and repaired against revision
+  0.1.4 and signed off with 0.1.3, and every figure of the hand-off check is
+  positive with both. With 0.1.4 the worst are func setup at the slow corner,
+  +0.015 ns (A) and +0.044 ns (B), and hold at the fast corner, +0.090 ns and
+  +0.061 ns, so revision A has almost no setup margin left with the kit's
+  current Liberty (Run records, False lock and closure at both Liberty
+  revisions). The sign-off command itself times with revision 0.1.3 only.
 - **Antenna diodes.** The netlist leaves out the physical-only cells, as
-  sign-off's does, so a timing session warns that the parasitics name two or
-  three antenna diodes (``ANTENNA_1`` to ``ANTENNA_3``) that it cannot find.
-  Their pin capacitance is then left out.
+  sign-off's does, so a timing session warns that the parasitics name a few
+  antenna diodes (``ANTENNA_1``, and up to ``ANTENNA_6`` in revision B) that
+  it cannot find. Their pin capacitance is then left out.
 
 The timing models were written in one session per corner from
 ``constraints/func.sdc`` without its driving cells, because the chip adds its

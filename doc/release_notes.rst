@@ -4,44 +4,59 @@ Release notes
 Release 1.1 (in progress)
 -------------------------
 
-Release 1.1 gates the register clocks for power. It is not released yet:
-the commits after release 1.0.1 carry its RTL, flow and first layouts, and
-the release run (``make signoff`` from a fresh clone, both whole sign-offs
-from one commit) and the extra DRC rules on both GDS files are still to be
-run.
+Release 1.1 gates the register clocks for power and mends three faults of
+its first layouts. It is not released yet: the release run (``make signoff``
+from a fresh clone, both whole sign-offs from one commit) and the extra DRC
+rules on both GDS files are still to be run. The current layouts are runs 27
+(revision A) and B15 (revision B).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
   queues and the merge (*Specification*, Clocking), in both revisions.
-  Sign-off's power check on the sustained workload gave 221.4 mW for
-  revision A (run 26) and 234.5 mW for revision B (run B14), against 282.6 mW and 306.4 mW in release 1.0 and the goals of
-  260 mW and 282 mW, which ``signoff/rsse.toml`` and revision B's patch now
-  hold.
-- **Flow timing as sign-off times.** Every stage reads the cell Liberty that
-  sign-off reads, and the ECO stage extracts its wires as sign-off does, so
-  the ECO stage's last report equals the final timing report.
+  Sign-off's power check on the sustained workload gave 236.14 mW for
+  revision A (run 27), against 282.6 mW in release 1.0 and the goal of
+  260 mW, and 241.53 mW for revision B (run B15), against 306.4 mW and the
+  goal of 282 mW.
+- **Recovery from false lock.** A chain of blocks that slipped 30 degrees,
+  by noise near the pull-in limit, a phase step or a loss of signal, kept its
+  wrong phase until a core reset. Re-tracking now tests each block's decided
+  inner points, and a chain found falsely locked starts its next block a
+  twelfth of a turn back, in revision B also with no frequency. Every chain
+  decodes again at most 48 blocks after the input is back within the limits
+  of the integration notes, and the output may resume in another quarter-turn
+  frame after a loss of signal (*Specification*, False lock). New cases
+  ``signal_loss``, ``limit_2khz`` and ``phase_step`` (and ``signal_loss_b``
+  in revision B). ``acquisition`` changes its expected output and stays a
+  known miss.
+- **Assertions out of reset.** The merge's assertions act only while its
+  core reset is high, and ``make xcheck-reset`` holds both resets from time
+  zero.
+- **Closure at both cell Liberty revisions.** Synthesis and every layout
+  stage read the kit folder's cell Liberty (revision 0.1.4), the slower in
+  setup and hold, and the final report reads the platform's 0.1.3, as
+  sign-off does. ``make handoff-sta`` on the hand-off folders of runs 27
+  and B15 is positive with both revisions: with 0.1.4 the worst func setup
+  is +0.015 ns (A) and +0.044 ns (B) and the worst hold +0.090 ns and
+  +0.061 ns, and with 0.1.3 it agrees with sign-off within 0.0004 ns
+  (*Integration notes*, Timing the block).
+- **Own checks.** The floorplan check's utilization is a step of its own
+  (``utilization`` in ``signoff/pending``), so any other failed item fails CI
+  and ``make signoff``, and the four-state check runs 3000 cycles, long
+  enough for ``out_valid`` to rise.
 - **Tree skew bound of 0.15 ns**, since each trellis stage now has its own
   gated subtree. Revision B's flow keeps 0.3 ns of setup in hand in the
   repair after the tree and at global routing.
-- Utilization by the floorplan check: 71.11% (A) and 82.76% (B), still
+- Utilization by the floorplan check: 73.01% (A) and 85.21% (B), still
   listed as open.
-- Revision A's whole sign-off on run 26 passed 28 checks, among them slack,
-  power and its goal, but failed ``rtl``: the check left its usual reading
-  of the RTL after about 40 to 79 minutes in each of three runs and
-  reported a second reading whose array names leave 7,628 registers
-  unpaired. It is listed for revision A as open until its cause is found
-  (*Run records*, Register clock gating).
-- Revision B's whole sign-off on run B14 ended ``SIGNOFF PASS`` (29 checks,
-  ``rtl`` among them), with +0.0509 ns of setup, +0.0374 ns of hold and
-  234.46 mW.
+- Revision A's whole sign-off on run 27 ended ``SIGNOFF PASS`` (29 checks),
+  with +0.0621 ns of setup, +0.1071 ns of hold and 236.14 mW. Its ``rtl``
+  check passed (7 of 7). The cause of its failure on run 26 was not found.
+  Revision B's on run B15 ended ``SIGNOFF PASS`` (29 checks), with
+  +0.1800 ns of setup, +0.1042 ns of hold and 241.53 mW. CI from a fresh
+  clone of commit ``e5777b9`` passed in 1122 s.
 - ``make signoff`` runs the own checks before the whole sign-offs, not
-  beside them, since a whole run now takes up to 44.5 GB.
-- Hand-off folders of runs 26 and B14 are built (``make handoff``), and
-  plain ``sta`` sessions on them agree with sign-off within 0.0004 ns. With
-  the kit folder's cell Liberty (revision 0.1.4) instead of the 0.1.3 that
-  sign-off reads, both layouts now miss setup (by 0.323 and 0.426 ns) and
-  hold (by 0.011 and 0.086 ns); see *Integration notes*, Timing the block.
-  The release's own folders are still to come from the release run.
+  beside them, since a whole run takes up to 44.5 GB. It has not been run in
+  this form.
 
 Release 1.0.1
 -------------

@@ -120,3 +120,77 @@ flip-flops) and 278,798 for run B15 (23,404 flip-flops). The floorplan check
 passed every item but utilization on both runs, and the
 pin order matched ``flow/pin_order.txt``. A new synthesis of the committed
 RTL equals each run's netlist byte for byte.
+
+Own checks on runs 27 and B15
+-----------------------------
+
+Each ran on its own, beside revision B's whole sign-off or after revision A's,
+from the checkout and from revision B's copy made by ``make revb-source``.
+
+================================= ================================ ================================
+Check                             Run 27                           Run B15
+================================= ================================ ================================
+``make equiv-synth``              equivalent (5 min 32 s, 3.6 GB)  equivalent
+``make equiv-layout``             equivalent                       equivalent
+``make scan-shift``               8 chains, 2369 and 2370 clocks   8 chains, 2925 and 2926 clocks
+``make xcheck``                   pass, ``out_valid`` high in 1294 pass, ``out_valid`` high in 1294
+``make xcheck-reset``             pass                             pass
+``make check-floorplan``          utilization alone fails          utilization alone fails
+``make check-pins``               pass                             pass
+``make phase-slack``              trellis 1.016 ns                 trellis 0.687 ns
+================================= ================================ ================================
+
+``make compare-revisions`` (both revisions' RTL at zero frequency gain) and
+``make compare-revisions-netlist`` (both routed netlists) each gave 19,456
+bit-identical output pairs (38,912 symbols).
+
+``make phase-slack`` reads the placed DEF at the slow corner with the kit
+folder's Liberty. The 1.0 ns is revision A's room for revision B's frequency
+term, and run B15, with that term in, keeps 0.687 ns there (1.014 ns on run
+B10). Its routed timing closes at both Liberty revisions, below.
+
+Whole sign-offs
+---------------
+
+Both ran with ``signoff run signoff/rsse.toml -j 4 --record``, revision A in
+the checkout (99 min) and revision B in its copy (117 min), one after the
+other. Neither had the machine to itself. Beside revision A's ran the
+floorplan, pin and picture steps and the model draws, and beside revision
+B's, in its first 40 minutes, the equivalence, scan and phase steps of both
+revisions and revision B's four-state checks. Their lines are in *Sign-off
+excerpts*, Layout runs 27 and B15.
+
+============================ ==================== ====================
+Figure                       Run 27               Run B15
+============================ ==================== ====================
+Verdict                      SIGNOFF PASS, 29     SIGNOFF PASS, 29
+Setup, worst                 +0.0621 ns           +0.1800 ns
+Hold, worst                  +0.1071 ns           +0.1042 ns
+Sustained-workload power     236.14 mW (goal 260) 241.53 mW (goal 282)
+Static IR drop               VDD 0.13%, VSS 0.79% VDD 0.15%, VSS 0.92%
+``rtl``                      7 of 7               7 of 7
+Mutants, all and control     29 of 30, 19 of 20   29 of 30, 18 of 20
+Synthesized cells (sign-off) 246,056              278,780
+============================ ==================== ====================
+
+Revision A's ``rtl`` check, which failed on run 26 in three runs, passed on
+run 27 in its usual reading. Run 27 differs from run 26 in its RTL (the
+false-lock test and the merge's assertions), its Liberty and so in every
+layout stage, so the cause of run 26's failure stays unknown. Its survivors
+are the two of the testbench notes. Revision B's are those two and the
+``record_block`` survivor of run B14.
+
+Hand-off timing at both Liberty revisions
+-----------------------------------------
+
+``make handoff`` built both folders from runs 27 and B15, and ``make
+handoff-sta`` timed them in plain ``sta`` sessions with the platform's cell
+Liberty (revision 0.1.3, beside sign-off's figures) and with the kit
+folder's (revision 0.1.4), in 8 min. Every figure is positive with both, and
+the hand-off agrees with sign-off within 0.0004 ns. The worst with 0.1.4 are
+func setup at the slow corner, +0.0149 ns (A) and +0.0441 ns (B), and hold at
+the fast corner, +0.0897 ns and +0.0611 ns, where runs 26 and B14 missed by
+0.323 and 0.426 ns of setup and 0.011 and 0.086 ns of hold. Revision A keeps
+only 0.015 ns of setup with 0.1.4.
+
+.. include:: 26_handoff_sta.inc

@@ -6,7 +6,8 @@ Layout runs 27 and B15
 
 These are ``signoff run signoff/rsse.toml -j 4 --record`` on revision A's
 layout run 27 in the checkout, and the same in revision B's copy on layout
-run B15, each alone on the machine, on 25 December 2026. Revision A's run
+run B15, one after the other on 25 December 2026, each beside light steps
+only (*Run records*, False lock and closure at both Liberty revisions). Revision A's run
 read the RTL, testbench, cases, constraints and sign-off configuration of
 commit ``b264d7f``, which were committed while it ran. Long lines are cut at 160 characters, and the
 ``lock`` line and the figures line are left out. They are not the release
@@ -77,6 +78,75 @@ It ran for 99 min and ended ``SIGNOFF PASS``.
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rsse-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Revision B
+~~~~~~~~~~
+
+It ran in revision B's copy (``make revb-source``), from 06:07 to 08:04, and
+ended ``SIGNOFF PASS``.
+
+.. code-block:: text
+
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/so/b15_full
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  bench        16 of 16 items passed, 142 s
+   PASS  structure    7 of 7 items passed, 346 s
+           note: latches that are listed: 3
+   PASS  coverage     3 of 3 items passed, 492 s
+           note: 38 points in constant functions, or in code that constants switch off, are not counted
+   PASS  equiv        6 of 6 items passed, 648 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  placement    3 of 3 items passed, 842 s
+   PASS  grid         7 of 7 items passed, 1054 s
+   PASS  crossings    5 of 5 items passed, 1083 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  antenna      1 of 1 items passed, 1206 s
+   PASS  frozen       3 of 3 items passed, 1328 s
+   PASS  gatesim      24 of 24 items passed, 1539 s
+   PASS  lvs          11 of 11 items passed, 2662 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  power        4 of 4 items passed, 3268 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  mutants      2 of 2 items passed, 3382 s
+           note: survivor 3 (all): rtl/rsse_engine.sv:252: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
+           note: survivor 94 (control): rtl/rsse_trellis.sv:276: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
+           note: survivor 103 (control): rtl/rsse_traceback.sv:140: 'entry_index(start_memory, start_region) == 3'(e)' stuck at 1, in the logic of g_engine[1].u_en
+   PASS  drc          3 of 3 items passed, 3819 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  electrical   19 of 19 items passed, 3839 s
+   PASS  parasitics   3 of 3 items passed, 3841 s
+   PASS  slack        39 of 39 items passed, 3845 s
+   PASS  corners      12 of 12 items passed, 3845 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   PASS  rtl          7 of 7 items passed, 4544 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+           note: not a full proof: 4863 of 75133 compare points rest on 20000 random cycles (g_engine[0].u_engine.final_phase[0][10], g_engine[0].u_engine.final_ph
+   PASS  macros       11 of 11 items passed, 4588 s
+   PASS  constrained  19 of 19 items passed, 5020 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 5021 s
+   PASS  clocks       16 of 16 items passed, 5021 s
+   PASS  sdc          21 of 21 items passed, 5021 s
+   PASS  ir           2 of 2 items passed, 5967 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  routing      6 of 6 items passed, 6746 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+           note: the design's goal.claimed (2000) is not judged; this run gives 2000
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rsse-b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 Release 1.1 candidate: whole runs on layout runs 26 and B14
 -----------------------------------------------------------
