@@ -354,8 +354,10 @@ Engine output              128 symbols / 192 cycles, all slots busy     2/3 per 
 A block starts its forward pass once all its 192 symbols are in the input
 buffer, a slot is free and block n - 6E has its aligned final phase and its
 false-lock result S. At the full input, block n - 6E ends its re-tracking
-about 200 cycles before block n has all its symbols, so the wait for S costs
-no cycle. The start phase is 6E blocks (3072 symbols, 12 us at 250 Msym/s)
+about 1410 cycles after its first pair (96 + 768 + 289 + 256 from the table
+below), and block n has all its symbols 64 x 6E + 96 = 1632 cycles after that
+pair, so the wait for S costs no cycle, and the latency and throughput of
+*Interface* stay as they were. The start phase is 6E blocks (3072 symbols, 12 us at 250 Msym/s)
 old, which suits the small residual carrier of a GEO link after upstream
 correction. At 2 kHz the carrier turns 9 degrees in that time, which the loop
 recovers in the warm-up steps at a ``PHASE_GAIN`` near 240. Noise still

@@ -84,9 +84,9 @@ final checks in `22_ci_final_checks.rst`_. The first estimate for release
 1.1's register clock gating, with no layout yet, is in
 `23_clock_gating_estimate.rst`_, and the flow change, the gated RTL and its
 layouts (runs 24 to 26 and B12 to B14) in `24_register_clock_gating.rst`_.
-From run 24 on the flow times with sign-off's cell Liberty and the ECO stage
-extracts as sign-off does, and the WNS and hold are the final timing
-report's. Run 24 is release 1.0.1's netlist through that flow; runs 25, 26
+From run 24 on the ECO stage extracts as sign-off does and the WNS and
+hold are the final timing report's, and in runs 24 to 26 and B12 to B14
+the flow times with sign-off's cell Liberty. Run 24 is release 1.0.1's netlist through that flow; runs 25, 26
 and B12 to B14 are the gated RTL. The logs of runs 25, B12 and B13 were
 overwritten by the next run, so their overflow is not given. Runs 23 and
 B10 are the release layouts; their overflow is the global router's last
