@@ -144,6 +144,11 @@ Check                             Run 27                           Run B15
 ``make compare-revisions-netlist`` (both routed netlists) each gave 19,456
 bit-identical output pairs (38,912 symbols).
 
+``make revb-cases`` regenerated every case with revision B's generator
+unchanged and passed the model check, and ``make revb-bench`` passed all 19
+runs on revision B's RTL in Verilator, ``signal_loss_b`` and
+``frequency_cases`` among them.
+
 ``make phase-slack`` reads the placed DEF at the slow corner with the kit
 folder's Liberty. The 1.0 ns is revision A's room for revision B's frequency
 term, and run B15, with that term in, keeps 0.687 ns there (1.014 ns on run
