@@ -105,17 +105,26 @@ RTL freeze
 ----------
 
 RTL freeze is declared at commit ``e651d09`` ("Add the whole RTL of revision
-A at four engines"), the last change under ``rtl/``. Runs 13 to 18 and B1 to
-B6 were built from it (B1 to B6 with ``eco/revision_b.patch`` applied). The
-sign-off's reports on those layouts called for changes in the flow, the scan
-stitching and the constraints only, and run 18 changed a synthesis bound. The outline and the pin placement were
-frozen with run 15, and ``flow/pin_order.txt`` holds the pin order.
+A at four engines"). Runs 13 to 18 and B1 to B6 were built from it (B1 to B6
+with ``eco/revision_b.patch`` applied). The sign-off's reports on those
+layouts called for changes in the flow, the scan stitching and the
+constraints only, and run 18 changed a synthesis bound. The outline and the
+pin placement were frozen with run 15, and ``flow/pin_order.txt`` holds the
+pin order. Every later RTL change kept that outline and those pins.
 
-One RTL change was made after freeze, for the design review's finding on
-reads past the end of arrays: the sine table names every entry and its peak
-is selected from the phase index (``rtl/rsse_engine_pkg.sv``, with every
-output unchanged). Runs 19 to 23 and B8 to B11 are built from it, in the same
-outline and pins.
+RTL changes after freeze, each in revision A and in the patch:
+
+- Release 1.0, for the design review's finding on reads past the end of
+  arrays: the sine table names every entry and its peak is selected from
+  the phase index (``rtl/rsse_engine_pkg.sv``, with every output unchanged).
+  Runs 19 to 23 and B8 to B11 are built from it.
+- Release 1.1, register clock gates on the trellis stages and on the
+  registers with a load enable (commit ``04ed5f3``; every case's expected
+  output unchanged). Runs 25, 26 and B12 to B14 are built from it.
+- Release 1.1, recovery from false lock (commit ``e9a73db``, which changes
+  the output after a slip) and the merge's assertions out of reset (commit
+  ``148a5ee``, which changes no output). Runs 27 and B15 are built from
+  them.
 
 .. _01_macro_halo.rst: 01_macro_halo.rst
 .. _02_placement_repair.rst: 02_placement_repair.rst
