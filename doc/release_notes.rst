@@ -5,10 +5,13 @@ Release 1.1 (in progress)
 -------------------------
 
 Release 1.1 gates the register clocks for power and mends three faults of
-its first layouts. It is not released yet: the release run (``make signoff``
-from a fresh clone, both whole sign-offs from one commit) and the extra DRC
-rules on both GDS files are still to be run. The current layouts are runs 27
-(revision A) and B15 (revision B).
+its first layouts. It is not released yet: the extra DRC rules have not been
+run on its GDS files. The current layouts are runs 27 (revision A) and B15
+(revision B). ``make signoff`` from a fresh clone of commit ``9962ed4``
+rebuilt them byte for byte, every step passed but utilization, which
+``signoff/pending`` lists, and both whole sign-offs ended ``SIGNOFF PASS``
+with the figures below (*Run records*, False lock and closure at both
+Liberty revisions).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
@@ -55,8 +58,8 @@ rules on both GDS files are still to be run. The current layouts are runs 27
   +0.1800 ns of setup, +0.1042 ns of hold and 241.53 mW. CI from a fresh
   clone of commit ``e5777b9`` passed in 1122 s.
 - ``make signoff`` runs the own checks before the whole sign-offs, not
-  beside them, since a whole run takes up to 44.5 GB. It has not been run in
-  this form.
+  beside them, since a whole run takes up to 44.5 GB. It took 3 h 36 min at
+  commit ``9962ed4``.
 
 Release 1.0.1
 -------------

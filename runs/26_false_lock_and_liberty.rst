@@ -162,8 +162,9 @@ the checkout (99 min) and revision B in its copy (117 min), one after the
 other. Neither had the machine to itself. Beside revision A's ran the
 floorplan, pin and picture steps and the model draws, and beside revision
 B's, in its first 40 minutes, the equivalence, scan and phase steps of both
-revisions and revision B's four-state checks. Their lines are in *Sign-off
-excerpts*, Layout runs 27 and B15.
+revisions and revision B's four-state checks. The release run's whole
+sign-offs below gave the same figures, and their lines are in *Sign-off
+excerpts*, ``make signoff`` on layout runs 27 and B15.
 
 ============================ ==================== ====================
 Figure                       Run 27               Run B15
@@ -184,6 +185,74 @@ false-lock test and the merge's assertions), its Liberty and so in every
 layout stage, so the cause of run 26's failure stays unknown. Its survivors
 are the two of the testbench notes. Revision B's are those two and the
 ``record_block`` survivor of run B14.
+
+``make signoff`` from a fresh clone
+-----------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``9962ed4`` with an empty
+``build/`` on 25 December 2026, from 11:42 to 15:28 (12,967 s, 3 h 36 min),
+with no other run beside it. The commits after ``9962ed4`` change only
+records and documents. Both layouts took the flow's fixed seed and thread
+count, and their final DEF and GDS have the MD5 sums of runs 27 and B15:
+
+========== ================================== ==================================
+Revision   Final DEF                          GDS
+========== ================================== ==================================
+A, run 27  ``c5a4827195b2a65f9b62bdfe61d2bd93`` ``f79a8ee5d4bdc064d77dec5844947c6a``
+B, run B15 ``deb0082a7fe398f3eea7449cfffad654`` ``fb02d700599ed345571a3b0ecadbe353``
+========== ================================== ==================================
+
+Its summary, one line a step, with its time:
+
+.. code-block:: text
+
+   rsse-a synth PASS 66 s
+   rsse-a layout PASS 1279 s
+   rsse-b revb-source PASS 0 s
+   rsse-b synth PASS 81 s
+   rsse-b layout PASS 1461 s
+   rsse-a xcheck PASS 1 s
+   rsse-a xcheck-reset PASS 1 s
+   rsse-a equiv-synth PASS 281 s
+   rsse-a check-floorplan PASS 33 s
+   rsse-a utilization FAIL 0 s (listed in signoff/pending as utilization)
+   rsse-a check-pins PASS 1 s
+   rsse-a scan-shift PASS 3 s
+   rsse-a equiv-layout PASS 7 s
+   rsse-b xcheck PASS 0 s
+   rsse-b xcheck-reset PASS 1 s
+   rsse-b equiv-synth PASS 156 s
+   rsse-b check-floorplan PASS 44 s
+   rsse-b utilization FAIL 0 s (listed in build/revb/src/signoff/pending as utilization)
+   rsse-b check-pins PASS 0 s
+   rsse-b scan-shift PASS 5 s
+   rsse-b equiv-layout PASS 6 s
+   rsse compare-revisions PASS 68 s
+   rsse compare-revisions-netlist PASS 17 s
+   rsse-a signoff PASS 4821 s
+   rsse-b signoff PASS 5980 s
+   total wall time 12967 s
+   steps failed and listed in signoff/pending: 2
+   steps failed and not listed: 0
+   both revisions not signed off
+
+Every step passed but the two utilization steps, which fail as
+``signoff/pending`` lists them (73.01% and 85.21%), so the run ends "not
+signed off". Synthesis and both layouts took 26 min side by side (21 min and
+24 min), the own checks in series 10 min, and the whole sign-offs 80 min
+(revision A) and 100 min (revision B), against the 99 and 117 min of the
+earlier runs of this record, which had lighter steps beside them. Both ended
+``SIGNOFF PASS`` and wrote ``runs/signoff.csv`` with the same figures, byte
+for byte: setup +0.0621 and +0.1800 ns, hold +0.1071 and +0.1042 ns, power
+236.14 and 241.53 mW. Revision A's verdict counts 28 checks passed, against
+29 in the checkout, since ``lock`` is not applicable in a clone whose folder
+holds no locked copies; ``signoff lock`` passed in the working copy. The
+mutant survivors are those of the testbench notes: ``turn_pointer`` and
+``read_next`` in both revisions, and ``record_block`` in revision B.
+
+``make handoff`` then ran in the same clone (1 min 30 s) and passed for both
+revisions: each folder's ``MANIFEST.csv`` is identical to that of the
+hand-off below, built from runs 27 and B15 in the checkout.
 
 Hand-off timing at both Liberty revisions
 -----------------------------------------

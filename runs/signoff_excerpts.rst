@@ -1,75 +1,80 @@
 Sign-off excerpts
 =================
 
-Layout runs 27 and B15
-----------------------
+``make signoff`` on layout runs 27 and B15
+------------------------------------------
 
-These are ``signoff run signoff/rsse.toml -j 4 --record`` on revision A's
-layout run 27 in the checkout, and the same in revision B's copy on layout
-run B15, one after the other on 25 December 2026, each beside light steps
-only (*Run records*, False lock and closure at both Liberty revisions). Revision A's run
-read the RTL, testbench, cases, constraints and sign-off configuration of
-commit ``b264d7f``, which were committed while it ran. Long lines are cut at 160 characters, and the
-``lock`` line and the figures line are left out. They are not the release
-run: ``make signoff`` from a fresh clone has not been run.
+These are the two whole sign-offs of ``make signoff`` in a fresh clone of
+commit ``9962ed4`` with an empty ``build/``, on 25 December 2026 (*Run
+records*, False lock and closure at both Liberty revisions, ``make signoff``
+from a fresh clone):
+``signoff run signoff/rsse.toml -j 4 --record``, revision A in the clone and
+revision B in its copy, one after the other with nothing beside them. The
+clone's layouts have the final DEF and GDS of runs 27 and B15 byte for byte.
+Long lines are cut at 160 characters, and the figures line is left out. The
+``lock`` check is not applicable in the clone, whose folder holds no locked
+copies; ``signoff lock`` passed in the working copy. The same command on
+runs 27 and B15 earlier that day, in the checkout (99 min) and in revision
+B's copy (117 min), also ended ``SIGNOFF PASS`` and wrote the same figures
+to ``runs/signoff.csv``.
 
 Revision A
 ~~~~~~~~~~
 
-It ran for 99 min and ended ``SIGNOFF PASS``.
+It ran for 80 min (4,821 s) and ended ``SIGNOFF PASS``.
 
 .. code-block:: text
 
-   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in /var/cache/so/a27_full
+   signoff 1.6d: rsse-a (block, ihp-sg13g2); logs in /var/cache/rel_build/signoff/rsse-a
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 37 s
    PASS  size         2 of 2 items passed, 46 s
-   PASS  bench        16 of 16 items passed, 81 s
-   PASS  antenna      1 of 1 items passed, 229 s
-   PASS  structure    7 of 7 items passed, 233 s
+   PASS  structure    7 of 7 items passed, 222 s
            note: latches that are listed: 3
+   PASS  antenna      1 of 1 items passed, 223 s
    PASS  coverage     3 of 3 items passed, 261 s
            note: 34 points in constant functions, or in code that constants switch off, are not counted
-   PASS  placement    3 of 3 items passed, 538 s
-   PASS  equiv        6 of 6 items passed, 539 s
+   PASS  grid         7 of 7 items passed, 334 s
+   PASS  equiv        6 of 6 items passed, 567 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   PASS  grid         7 of 7 items passed, 625 s
-   PASS  crossings    5 of 5 items passed, 637 s
+   PASS  placement    3 of 3 items passed, 844 s
+   PASS  crossings    5 of 5 items passed, 1391 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  parasitics   3 of 3 items passed, 1174 s
-   PASS  electrical   19 of 19 items passed, 1182 s
-   PASS  slack        39 of 39 items passed, 1200 s
-   PASS  corners      12 of 12 items passed, 1212 s
+   PASS  electrical   19 of 19 items passed, 1520 s
+   PASS  parasitics   3 of 3 items passed, 1522 s
+   PASS  slack        39 of 39 items passed, 1525 s
+   PASS  corners      12 of 12 items passed, 1526 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  constrained  19 of 19 items passed, 2002 s
-           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
-   PASS  clocks       16 of 16 items passed, 2002 s
-   PASS  exceptions   3 of 3 items passed, 2002 s
-   PASS  sdc          21 of 21 items passed, 2002 s
-   PASS  power        4 of 4 items passed, 2585 s
+   PASS  power        4 of 4 items passed, 1725 s
            note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  drc          3 of 3 items passed, 3125 s
+   PASS  gatesim      24 of 24 items passed, 1756 s
+   PASS  drc          3 of 3 items passed, 3000 s
            note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
-   PASS  macros       11 of 11 items passed, 3152 s
-   PASS  gatesim      24 of 24 items passed, 3320 s
-   PASS  lvs          11 of 11 items passed, 3346 s
+   PASS  macros       11 of 11 items passed, 3142 s
+   PASS  constrained  19 of 19 items passed, 3450 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  exceptions   3 of 3 items passed, 3451 s
+   PASS  clocks       16 of 16 items passed, 3451 s
+   PASS  sdc          21 of 21 items passed, 3451 s
+   PASS  lvs          11 of 11 items passed, 3627 s
            note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
-   PASS  mutants      2 of 2 items passed, 3700 s
+   PASS  ir           2 of 2 items passed, 3653 s
+           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
+   PASS  mutants      2 of 2 items passed, 4208 s
            note: survivor 2 (all): rtl/rsse_engine.sv:235: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
            note: survivor 94 (control): rtl/rsse_trellis.sv:262: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
-   PASS  rtl          7 of 7 items passed, 4310 s
+   PASS  rtl          7 of 7 items passed, 4587 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
            note: not a full proof: 4045 of 61789 compare points rest on 20000 random cycles (g_engine[0].u_engine.u_traceback.rr_isi_i[0], g_engine[0].u_engine.u_t
-   PASS  ir           2 of 2 items passed, 4459 s
-           note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
-   PASS  routing      6 of 6 items passed, 4808 s
+   PASS  routing      6 of 6 items passed, 4799 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -77,68 +82,66 @@ It ran for 99 min and ended ``SIGNOFF PASS``.
            note: the design's goal.claimed (2000) is not judged; this run gives 2000
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS rsse-a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rsse-a: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Revision B
 ~~~~~~~~~~
 
-It ran in revision B's copy (``make revb-source``), from 06:07 to 08:04, and
-ended ``SIGNOFF PASS``.
+It ran for 100 min (5,980 s) and ended ``SIGNOFF PASS``.
 
 .. code-block:: text
 
-   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/so/b15_full
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   signoff 1.6d: rsse-b (block, ihp-sg13g2); logs in /var/cache/rel_build/revb/build/signoff/rsse-b
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 67 s
-   PASS  bench        16 of 16 items passed, 142 s
-   PASS  structure    7 of 7 items passed, 346 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  bench        16 of 16 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 272 s
            note: latches that are listed: 3
-   PASS  coverage     3 of 3 items passed, 492 s
+   PASS  antenna      1 of 1 items passed, 289 s
+   PASS  coverage     3 of 3 items passed, 396 s
            note: 38 points in constant functions, or in code that constants switch off, are not counted
-   PASS  equiv        6 of 6 items passed, 648 s
+   PASS  equiv        6 of 6 items passed, 525 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-   PASS  placement    3 of 3 items passed, 842 s
-   PASS  grid         7 of 7 items passed, 1054 s
-   PASS  crossings    5 of 5 items passed, 1083 s
+   PASS  crossings    5 of 5 items passed, 849 s
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  antenna      1 of 1 items passed, 1206 s
-   PASS  frozen       3 of 3 items passed, 1328 s
-   PASS  gatesim      24 of 24 items passed, 1539 s
-   PASS  lvs          11 of 11 items passed, 2662 s
-           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
-   PASS  power        4 of 4 items passed, 3268 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  mutants      2 of 2 items passed, 3382 s
-           note: survivor 3 (all): rtl/rsse_engine.sv:252: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
-           note: survivor 94 (control): rtl/rsse_trellis.sv:276: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
-           note: survivor 103 (control): rtl/rsse_traceback.sv:140: 'entry_index(start_memory, start_region) == 3'(e)' stuck at 1, in the logic of g_engine[1].u_en
-   PASS  drc          3 of 3 items passed, 3819 s
+   PASS  grid         7 of 7 items passed, 899 s
+   PASS  placement    3 of 3 items passed, 944 s
+   PASS  frozen       3 of 3 items passed, 1038 s
+   PASS  drc          3 of 3 items passed, 2717 s
            note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
-   PASS  electrical   19 of 19 items passed, 3839 s
-   PASS  parasitics   3 of 3 items passed, 3841 s
-   PASS  slack        39 of 39 items passed, 3845 s
-   PASS  corners      12 of 12 items passed, 3845 s
+   PASS  macros       11 of 11 items passed, 2727 s
+   PASS  gatesim      24 of 24 items passed, 2851 s
+   PASS  electrical   19 of 19 items passed, 2972 s
+   PASS  parasitics   3 of 3 items passed, 2977 s
+   PASS  slack        39 of 39 items passed, 2980 s
+   PASS  corners      12 of 12 items passed, 2980 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  rtl          7 of 7 items passed, 4544 s
+   PASS  mutants      2 of 2 items passed, 3243 s
+           note: survivor 3 (all): rtl/rsse_engine.sv:252: g_engine[1].u_engine.turn_pointer[2] stuck at 1 in 'turn_pointer == 3'(e)', in the logic of g_engine[1].
+           note: survivor 94 (control): rtl/rsse_trellis.sv:276: 's_context.step != 8'(LAST_STEP)' stuck at 1, in the logic of g_engine[2].u_engine.u_trellis.read_
+           note: survivor 103 (control): rtl/rsse_traceback.sv:140: 'entry_index(start_memory, start_region) == 3'(e)' stuck at 1, in the logic of g_engine[1].u_en
+   PASS  lvs          11 of 11 items passed, 3411 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  exceptions   3 of 3 items passed, 3974 s
+   PASS  clocks       16 of 16 items passed, 3975 s
+   PASS  constrained  19 of 19 items passed, 3975 s
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          21 of 21 items passed, 3975 s
+   PASS  power        4 of 4 items passed, 4126 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  rtl          7 of 7 items passed, 4453 s
            note: compared only with scan_en = 0, test_mode = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
-           note: not a full proof: 4863 of 75133 compare points rest on 20000 random cycles (g_engine[0].u_engine.final_phase[0][10], g_engine[0].u_engine.final_ph
-   PASS  macros       11 of 11 items passed, 4588 s
-   PASS  constrained  19 of 19 items passed, 5020 s
-           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
-   PASS  exceptions   3 of 3 items passed, 5021 s
-   PASS  clocks       16 of 16 items passed, 5021 s
-   PASS  sdc          21 of 21 items passed, 5021 s
-   PASS  ir           2 of 2 items passed, 5967 s
+           note: not a full proof: 4889 of 75170 compare points rest on 20000 random cycles (g_engine[0].u_engine.final_phase[0][10], g_engine[0].u_engine.final_ph
+   PASS  ir           2 of 2 items passed, 5251 s
            note: static, with ideal supplies: VDD at the 912 points of power.sources; VSS at the 881 points of power.sources
-   PASS  routing      6 of 6 items passed, 6746 s
+   PASS  routing      6 of 6 items passed, 5952 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -158,7 +161,7 @@ constraints, flow, ``tools/`` (but its README), revision B's patch, sign-off
 configuration, bench and cases are the same from commit ``f70c2f1``, before
 revision A's run, to commit ``54b64d1``, during revision B's. Long lines are cut at
 160 characters, and the ``lock`` line is left out. They are not the release
-run: ``make signoff`` from a fresh clone has not been run for release 1.1.
+run, which is above.
 
 Revision A
 ~~~~~~~~~~
