@@ -252,7 +252,9 @@ mutant survivors are those of the testbench notes: ``turn_pointer`` and
 
 ``make handoff`` then ran in the same clone (1 min 30 s) and passed for both
 revisions: each folder's ``MANIFEST.csv`` is identical to that of the
-hand-off below, built from runs 27 and B15 in the checkout.
+hand-off below, built from runs 27 and B15 in the checkout. ``make
+handoff-sta`` on those folders, with the release run's sign-off reports,
+wrote a table identical to the one below (8 min).
 
 Hand-off timing at both Liberty revisions
 -----------------------------------------
