@@ -5,8 +5,8 @@ Release 1.1 (in progress)
 -------------------------
 
 Release 1.1 gates the register clocks for power and mends three faults of
-its first layouts. It is not released yet: the extra DRC rules have not been
-run on its GDS files. The current layouts are runs 27 (revision A) and B15
+its first layouts. It is not released yet: the extra DRC rules passed on
+revision B's GDS and have not been run on revision A's. The current layouts are runs 27 (revision A) and B15
 (revision B). ``make signoff`` from a fresh clone of commit ``9962ed4``
 rebuilt them byte for byte, every step passed but utilization, which
 ``signoff/pending`` lists, and both whole sign-offs ended ``SIGNOFF PASS``

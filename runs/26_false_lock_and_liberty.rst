@@ -256,6 +256,21 @@ hand-off below, built from runs 27 and B15 in the checkout. ``make
 handoff-sta`` on those folders, with the release run's sign-off reports,
 wrote a table identical to the one below (8 min).
 
+Extra DRC rules
+---------------
+
+``signoff run signoff/rsse_extra_drc.toml --only drc -j 4 -D revision=b``
+ran on revision B's GDS in the release clone's copy (the GDS of run B15, MD5
+above), with no other run beside it, from 15:28 to 17:31. Its drc check took
+7,402 s and ended ``PASS drc 3 of 3 items passed`` under ``SIGNOFF
+PARTIAL``, as any ``--only`` run ends: no shape of the database missing
+from the GDS, no cell differing, and 862 KLayout rules, the extra ones among
+them, with 0 violations. Its nine KLayout parts ran four at a time from 15:40; the longest,
+extra part 0, took 6,671 s. Density was not checked, and the SRAMs are black
+boxes. Revision A's GDS (run 27) has not been run with the extra rules: the
+run took 3 h 49 min on release 1.0's GDS and did not fit after the release
+run.
+
 Hand-off timing at both Liberty revisions
 -----------------------------------------
 
