@@ -195,12 +195,12 @@ with no other run beside it. The commits after ``9962ed4`` change only
 records and documents. Both layouts took the flow's fixed seed and thread
 count, and their final DEF and GDS have the MD5 sums of runs 27 and B15:
 
-========== ================================== ==================================
-Revision   Final DEF                          GDS
-========== ================================== ==================================
+========== ==================================== ====================================
+Revision   Final DEF                            GDS
+========== ==================================== ====================================
 A, run 27  ``c5a4827195b2a65f9b62bdfe61d2bd93`` ``f79a8ee5d4bdc064d77dec5844947c6a``
 B, run B15 ``deb0082a7fe398f3eea7449cfffad654`` ``fb02d700599ed345571a3b0ecadbe353``
-========== ================================== ==================================
+========== ==================================== ====================================
 
 Its summary, one line a step, with its time:
 
