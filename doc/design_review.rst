@@ -241,6 +241,7 @@ F4   A chain that slipped while revision B followed a residual    high     Fixed
      40-degree phase step at 8 kHz, 7098 of the 9216 labels from           with, or its final one with the false lock's pull taken out,     Reference-model draws (Run records, Phase
      48 blocks after the step were wrong, as were 95 of the 96             whichever is nearer to the previous chain's final frequency      step at a residual carrier beyond 2 kHz).
      blocks from block 240.                                                (Sequence estimator specification, Revision B, Start of a
-                                                                           block). In some draws a chain slips once more at its next pass
-                                                                           and loses that block, which the case's allowance admits.
+                                                                           block). After some steps a chain loses one block more, seldom
+                                                                           two (Sequence estimator specification, False lock); the case's
+                                                                           allowance admits the one block of its draw.
 ==== ============================================================ ======== ================================================================ ============================================

@@ -111,7 +111,11 @@ resume one, two or three quarter turns from its frame before the loss, so
 the frame synchronization after the demapper must resolve the quarter turn
 again, as it must after a core reset. In revision B a chain that slips by
 noise or a phase step keeps its frequency, so it recovers in the same way
-while the loop follows a residual carrier beyond 2 kHz. After a loss of
+while the loop follows a residual carrier beyond 2 kHz. After a phase step
+of about 40 to 45 degrees, at any residual, a chain now and then loses one
+more block after the bound, seldom two; in the reference model's draws
+every chain decoded again at most 96 blocks (12,288 symbols) after the step
+(*Sequence estimator specification*, False lock). After a loss of
 signal its frequency is lost and it starts again with none, so it recovers
 only while the residual carrier is within 2 kHz.
 

@@ -83,8 +83,13 @@ Output pair j carries symbols 2j and 2j + 1 of the input stream, in order. The
 label and the sample are defined in the specification (Output). Block n's 128
 symbols leave once symbol 128n + 159 has been accepted and the block has been
 decided. The first blocks after a core reset may leave with single-cycle
-gaps. From block 16 on, at the full input with ``out_ready`` high,
-``out_valid`` stays high (2000 symbols per 1000 cycles). ``out_ready`` may
+gaps. From block 16 on (block 36 in revision B), at the full input with
+``out_ready`` high, ``out_valid`` stays high (2000 symbols per 1000 cycles).
+Revision B leaves one more single-cycle gap, before block 34 or 35, where
+its first block that starts a cycle late after a core reset leaves
+(*Sequence estimator specification*, Revision B, Implementation). A window
+of 1000 cycles that holds it carries 1998 symbols. The input is not held for
+it, and nothing is lost or reordered. ``out_ready`` may
 stay low for any time. The block then stops taking input once its buffers are
 full, and loses nothing.
 

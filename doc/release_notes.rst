@@ -45,10 +45,13 @@ PASS`` (*Run records*, Phase step at a residual carrier beyond 2 kHz).
   (*Specification*, Revision B, Start of a block). After a loss of signal it
   still starts with none, so revision B recovers from that only within
   2 kHz. New case ``phase_step_b`` (90 label errors from 48 blocks after the
-  step, with one block of one chain lost to a second slip). Revision B's
-  engine registers the start choice a cycle ahead, and revision B's flow
-  clocks each survivor memory port from its read registers' leaf. Revision A
-  is unchanged.
+  step, with one block of one chain lost to a second slip). A step of about
+  40 to 45 degrees still now and then costs a chain one more block after the
+  bound, seldom two, at any residual (*Specification*, False lock). Revision
+  B's engine registers the start choice a cycle ahead, which leaves one more
+  single-cycle output gap after a core reset, before block 34 or 35
+  (*Interface*, Output link), and revision B's flow clocks each survivor
+  memory port from its read registers' leaf. Revision A is unchanged.
 - **Assertions out of reset.** The merge's assertions act only while its
   core reset is high, and ``make xcheck-reset`` holds both resets from time
   zero.

@@ -320,6 +320,19 @@ marks the quarter turn. A phase step is repaired in the same way. Revision B
 keeps each chain's frequency through such a repair, except after noise alone
 (see `Start of a block`_ under `Revision B`_).
 
+In revision B, a step of about 40 to 45 degrees now and then costs more,
+at any residual carrier. The step can pull a chain's final frequency off in
+a block that the test does not mark (S = 0), and the chain's next start
+inherits that frequency. The chain then slips at a later pass and loses one
+more block after the bound above, seldom two. In the reference model at
+20 dB, 51 of 1400 steps of 35 to 45 degrees at a constant residual within
+1.5 kHz cost a block after the bound, 5 of them two blocks and 3 a block
+3 x 6E or more blocks after the step, and 10 of 400 such steps at 8 kHz
+cost one block each. In all these draws every chain decoded again from
+4 x 6E blocks (96 blocks) after the step on. Revision A lost no block after
+the bound in the same 1400 draws at a constant residual (Run records, Phase
+step at a residual carrier beyond 2 kHz).
+
 Output
 ------
 
@@ -637,14 +650,11 @@ after taking FR0(m) takes FC(m) at its next pass.
 From FR = 0 a chain starts within the pull-in range whenever the residual
 carrier is within 2 kHz, so revision B recovers from a loss of signal as
 revision A does, within 2 x 6E blocks after the signal returns. After a
-phase step or a slip by noise it recovers in the same bound also while the
-loop follows a residual carrier beyond 2 kHz. In the reference model at 20 dB
-and 8 kHz, every chain decoded again within 48 blocks of a phase step of 35,
-40 or 45 degrees in 118 of 120 draws. In the other two, one chain slipped
-once more at its next pass and lost that block, and it decoded again from
-the pass after. A loss of signal beyond 2 kHz is not recovered,
-because revision B has no frequency acquisition (Run records, Phase step at a
-residual carrier beyond 2 kHz).
+phase step or a slip by noise it recovers in the same way also while the
+loop follows a residual carrier beyond 2 kHz, with the occasional extra
+block after a step that `False lock`_ states. A loss of signal beyond 2 kHz
+is not recovered, because revision B has no frequency acquisition (Run
+records, Phase step at a residual carrier beyond 2 kHz).
 
 Re-tracking
 ~~~~~~~~~~~
@@ -704,5 +714,7 @@ FR0, U and R of each block beside its final phase, turn, S and N. It chooses
 the next start frequency and registers it with the start phase before the
 advance, because the choice, the advance and the phase sum do not fit one
 cycle. A block that starts right after the last of its records arrives
-therefore starts one cycle later. The first 6E blocks after a core reset
-take their fixed start at once, so the latency of *Interface* stays.
+therefore starts one cycle later, and the first such block after a core
+reset leaves its output with one more gap (*Interface*, Output link). The
+first 6E blocks after a core reset take their fixed start at once, so the
+latency of *Interface* stays.

@@ -114,13 +114,96 @@ signal_loss_b   32      2                        2
 =============== ======= ======================== ================
 
 Every other case, revision A's and B's, gave the same outputs with the
-mended model. On commit ``645e1e5``'s revision B RTL, with this testbench and
-the case written by that commit's model from the same inputs, the run matched
-its model and failed on the labels: ``BENCH FAIL case phase_step_b: 7098
-label errors against the transmitted symbols from block 264, at most 160
-allowed``. On the mended RTL ``make revb-bench`` passed all 20 runs,
+mended model. The ``phase_step_b`` run was also made on commit
+``645e1e5``'s revision B RTL, which starts a chain that slipped with no
+frequency, in a scratch copy with this testbench and the case written by that
+commit's model from the same inputs. Its outputs matched that model, and the
+run failed on its labels: ``BENCH FAIL case phase_step_b: 7098 label errors
+against the transmitted symbols from block 264, at most 160 allowed``. On the mended RTL ``make revb-bench`` passed all 20 runs,
 ``phase_step_b`` among them, and revision B's ``+test=false_lock`` now takes
 it after the other three.
+
+Steps of 35 to 45 degrees at any residual
+-----------------------------------------
+
+``tests/step_draws.py`` draws a step of 35 to 45 degrees, either way, with
+its residual carrier, carrier phase and start offset from each seed, at
+20 dB with ``PHASE_GAIN`` 240 and ``FREQ_GAIN`` 20, and counts blocks with
+more than 8 label errors from 2 x 6E blocks after the step, in the frame of
+the last 36 blocks. It ran on the model of revision B's copy of commit
+``971393d`` and on revision A's model, four workers each, beside the fresh
+clone's layouts and sign-off. Revision B, a constant residual within
+1.5 kHz and the step at block 30 (15 min)::
+
+   $ python3 tests/step_draws.py residual 1400 5000
+   step_draws: 51 of 1400 draws with a wrong block from 48 blocks after the step
+   step_draws: 3 of 1400 draws with a wrong block from 72 blocks after the step
+   step_draws: 0 of 1400 draws with a wrong block from 96 blocks after the step
+   step_draws: 46 with one such block, 5 with two or more; latest wrong block 95 blocks after the step
+   step_draws: their steps lie from 36.5 to 45.0 degrees
+     seed 5013, residual -712 Hz, step 42.9 degrees: block 101 (92 errors), block 125 (95 errors)
+     seed 5039, residual -1153 Hz, step -42.6 degrees: block 84 (96 errors), block 98 (89 errors)
+
+Revision B, the drift to 8 kHz of ``phase_step_b`` and the step at block 216
+(6 min)::
+
+   $ python3 tests/step_draws.py drift 400 7000
+   step_draws: 10 of 400 draws with a wrong block from 48 blocks after the step
+   step_draws: 0 of 400 draws with a wrong block from 72 blocks after the step
+   step_draws: 0 of 400 draws with a wrong block from 96 blocks after the step
+   step_draws: 10 with one such block, 0 with two or more; latest wrong block 67 blocks after the step
+   step_draws: their steps lie from 42.8 to 45.0 degrees
+
+Revision A, the same 1400 draws at a constant residual (12 min)::
+
+   $ python3 tests/step_draws.py residual 1400 5000
+   step_draws: 0 of 1400 draws with a wrong block from 48 blocks after the step
+   step_draws: 0 of 1400 draws with a wrong block from 72 blocks after the step
+   step_draws: 0 of 1400 draws with a wrong block from 96 blocks after the step
+   step_draws: 0 with one such block, 0 with two or more; latest wrong block none
+
+The run lists every late draw; two are quoted above. Seeds 5000 to 5399
+in revision B's model with no step gave no wrong block from block 78, in a
+scratch copy of the script. Traces of four late draws in the model (seeds
+5013, 5017, 5092 and 5141) showed one cause. The step pulled a chain's
+final frequency 1500 to 2100 units of FR off the carrier's in a block that
+the false-lock test did not mark (S = 0), the chain's block that held the
+step or its first block after it, and the chain's next block started with
+that frequency. In seed 5017 that block slipped. In the other three the
+chain decoded a block or more while its frequency ran further off, and
+slipped at a later pass.
+Where the frequency that the slipped block started with and the corrected
+one were both off (seed 5013: -4140 and -7541, against about -400 for the
+carrier), the chain took the first, slipped again, and decoded with the
+corrected one at the pass after that (seed 5017 likewise, within the
+bound). Three of the five draws with two late blocks lost them in one chain,
+24 blocks apart; in the other two (seeds 5039 and 5947) two chains lost one
+block each.
+
+These figures replace the figure of 118 of 120 draws at 8 kHz that
+*Sequence estimator specification*, Revision B, Start of a block gave, which
+came from ``tests/frequency_draws.py`` above with steps of exactly 35, 40
+and 45 degrees.
+
+Output gaps after a core reset
+------------------------------
+
+Revision B's engine starts a block whose start choice was registered right
+after the last of its records arrived one cycle later. A scratch copy of
+the testbench printed every cycle after the first output pair in which
+``out_ready`` was high and ``out_valid`` low, in the ``+test=workload`` run
+of each revision (commit ``971393d``, revision B's copy from its patch).
+Both runs ended ``BENCH PASS`` with ``FIGURE symbols_per_kcycle 2000``:
+
+.. code-block:: text
+
+   revision A: gaps before output blocks 2, 3, 4, 9 and 14, then none until the input ends
+   revision B: gaps before output blocks 2, 3, 4, 9, 14 and 35, then none until the input ends
+
+The gap before block 35 is the one that *Interface*, Output link now
+states. ``in_ready`` stayed high in both runs. Only this phase of pair 0 was
+run; that the gaps fall before blocks 1, 2, 7, 8, 13 and 34 at the other
+phase was not run here.
 
 Layouts
 -------
