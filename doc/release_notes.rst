@@ -7,13 +7,11 @@ Release 1.1 (in progress)
 Release 1.1 gates the register clocks for power and mends four faults of
 its first layouts. It is not released yet: the extra DRC rules passed on
 revision B's GDS of run B20 (862 rules, no marker) and have not been run on
-revision A's of run 27, and ``make signoff`` has not been run since revision
-B's restart after a false lock changed. The current
-layouts are runs 27 (revision A) and B20 (revision B). ``make signoff`` from
-a fresh clone of commit ``9962ed4`` rebuilt run 27 byte for byte with the
-figures below (*Run records*, False lock and closure at both Liberty
-revisions), and revision B's whole sign-off on run B20 ended ``SIGNOFF
-PASS`` (*Run records*, Phase step at a residual carrier beyond 2 kHz).
+revision A's of run 27. The current layouts are runs 27 (revision A) and B20
+(revision B). ``make signoff`` from a fresh clone of commit ``971393d``
+rebuilt both byte for byte, and both whole sign-offs ended ``SIGNOFF PASS``
+with the figures below (*Run records*, Phase step at a residual carrier
+beyond 2 kHz).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and

@@ -261,8 +261,9 @@ flip-flops, against 23,404 on run B15). The global routes ended with an
 overflow of 1291 tracks, and the detailed router with no violation. The
 hook's comment in ``flow/post_cts.tcl`` was reworded after run B20 to name
 the runs that showed the late clocks. Its code is the same, but the tree
-stage's digest covers the file, so a rebuild from this commit lays out
-revision B again from the tree on. That rebuild has not been run.
+stage's digest covers the file, so a rebuild lays out revision B again from
+the tree on. ``make signoff`` from a fresh clone of commit ``971393d`` did
+so and gave run B20's DEF and GDS byte for byte (below).
 
 Own checks on run B20
 ---------------------
@@ -359,13 +360,84 @@ keeps +0.1189 ns of func setup and +0.0650 ns of hold.
 
 .. include:: 27_handoff_sta.inc
 
+``make signoff`` from a fresh clone
+-----------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``971393d`` with an empty
+``build/`` on 26 December 2026, from 00:50 to 03:45 (10,513 s, 2 h 55 min).
+Beside it, in its first 72 minutes (synthesis, both layouts, the own checks
+and the start of revision A's whole sign-off), ran this record's model draws
+and its two scratch workload runs, at most eight workers at a time; nothing
+ran beside the rest. The commits after
+``971393d`` change only documents and add ``tests/step_draws.py``, which no
+step reads. Both layouts took the flow's fixed seed and thread count and
+rebuilt revision B from the tree on, as the reworded comment requires, and
+their final DEF and GDS have the MD5 sums of runs 27 and B20:
+
+========== ==================================== ====================================
+Revision   Final DEF                            GDS
+========== ==================================== ====================================
+A, run 27  ``c5a4827195b2a65f9b62bdfe61d2bd93`` ``f79a8ee5d4bdc064d77dec5844947c6a``
+B, run B20 ``560342e7d5810231dc4223449a36c181`` ``98efc2039863948a93525435d46e4e43``
+========== ==================================== ====================================
+
+Its summary, one line a step, with its time:
+
+.. code-block:: text
+
+   rsse-a synth PASS 32 s
+   rsse-a layout PASS 850 s
+   rsse-b revb-source PASS 0 s
+   rsse-b synth PASS 44 s
+   rsse-b layout PASS 1010 s
+   rsse-a xcheck PASS 0 s
+   rsse-a xcheck-reset PASS 1 s
+   rsse-a equiv-synth PASS 250 s
+   rsse-a check-floorplan PASS 31 s
+   rsse-a utilization FAIL 0 s (listed in signoff/pending as utilization)
+   rsse-a check-pins PASS 0 s
+   rsse-a scan-shift PASS 4 s
+   rsse-a equiv-layout PASS 5 s
+   rsse-b xcheck PASS 0 s
+   rsse-b xcheck-reset PASS 1 s
+   rsse-b equiv-synth PASS 142 s
+   rsse-b check-floorplan PASS 44 s
+   rsse-b utilization FAIL 0 s (listed in build/revb/src/signoff/pending as utilization)
+   rsse-b check-pins PASS 1 s
+   rsse-b scan-shift PASS 3 s
+   rsse-b equiv-layout PASS 6 s
+   rsse compare-revisions PASS 60 s
+   rsse compare-revisions-netlist PASS 13 s
+   rsse-a signoff PASS 3711 s
+   rsse-b signoff PASS 5187 s
+   total wall time 10513 s
+   steps failed and listed in signoff/pending: 2
+   steps failed and not listed: 0
+   both revisions not signed off
+
+Every step passed but the two utilization steps, which fail as
+``signoff/pending`` lists them (73.01% and 86.38%), so the run ends "not
+signed off". Both whole sign-offs ended ``SIGNOFF PASS`` (*Sign-off
+excerpts*, ``make signoff`` on layout runs 27 and B20), revision A's in
+62 min and revision B's in 86 min. Each wrote its rows of
+``runs/signoff.csv`` byte for byte as committed: setup +0.0621 and
++0.3742 ns, hold +0.1071 and +0.1075 ns, power 236.14 and 245.46 mW. Static
+IR drop read VDD 0.13% and VSS 0.79% (A), VDD 0.14% and VSS 0.75% (B).
+Revision A's verdict counts 28 checks passed, against 29 in the checkout,
+since ``lock`` is not applicable in a clone whose folder holds no locked
+copies; revision B's counts 29, as in its copy before. The mutant checks
+caught 29 of 30 and 19 of 20 (A) and 29 of 30 and 18 of 20 (B). Revision
+B's survivors are ``turn_pointer``, ``read_next`` and ``record_block``, those
+of the testbench notes; the trust-bit survivor of the first whole sign-off
+of run B20 was caught, since ``trust_b`` is now among the cases.
+
+``make handoff`` then ran in the same clone (1 min 30 s) and passed for both
+revisions, and each folder's ``MANIFEST.csv`` is identical to that of the
+hand-off built from runs 27 and B20 in the checkout. ``make handoff-sta`` on
+those folders, with the clone's sign-off reports, wrote the table included
+above with only its label's date changed (8 min).
+
 What was not run
 ----------------
 
-- ``make signoff`` from a fresh clone was not run on run B20. Revision A is
-  unchanged since the fresh-clone run of commit ``9962ed4``, whose figures
-  stand for run 27, and revision B's whole sign-off and own checks ran one
-  by one on run B20 as listed above.
-- The rebuild of revision B from this commit's patch, which the reworded
-  comment in ``flow/post_cts.tcl`` would start from the tree on, was not run.
 - The kit's extra DRC rules have not been run on revision A's GDS of run 27.

@@ -109,7 +109,8 @@ restart after a false lock (`27_phase_step_frequency.rst`_). B16 to B19 were
 stopped, and their WNS and hold are the flow's where they stopped: after the
 tree (B16), after the repair at global routing (B18), and on the routed
 layout before the ECO stage (B17 and B19). B20 is revision B's current
-layout.
+layout, which ``make signoff`` from a fresh clone of commit ``971393d``
+rebuilt byte for byte, together with run 27.
 
 RTL freeze
 ----------
