@@ -590,7 +590,16 @@ step 0 of block m + 6E takes symbol 128m + 768E - 32, so G counts the steps
 between them. At E = 4, G is 2880, which is the 3072 symbols between the
 first symbols of the two blocks less the 192 steps of block m.
 
-A block whose block m has S(m) = 0 starts with FR0(n) = FF(m). A chain that
+These first 6E blocks, and a chain's restart after noise (below), start
+cold, Z = 1: they start with no frequency from a phase that their chain did
+not track, up to the pull-in range from the carrier. Their warm-up pulls that
+offset in, and the same phase errors drive the frequency, so FF(m) of a block
+that started cold holds the pull of its start offset as well as the residual
+carrier, about 600 per 5 degrees. A block whose block m started cold
+therefore starts with no frequency, FR0(n) = 0, from PF(m) as in revision A,
+whatever S(m); its own start is not cold, its warm-up pulls in only what the
+residual carrier turned over the G steps, and its FF(n) passes on. Otherwise
+a block whose block m has S(m) = 0 starts with FR0(n) = FF(m). A chain that
 slipped needs a frequency that its slip did not disturb, and the choice
 depends on why it slipped:
 
@@ -624,6 +633,9 @@ after any slip, and it stays trusted only through blocks that are not noise:
 
    U(n)  = 1                  for the first 6E blocks and when S(m) is not zero
          = U(m) and not N(m)  when S(m) = 0
+   Z(n)  = 1                  for the first 6E blocks, and when S(m) is not zero
+                              and U(m) = 0 or N(m) = 1
+         = 0                  otherwise
    FC(m) = satF(FF(m) + 3641*S(m))
 
 3641 is the frequency that a pull of a twelfth of a turn puts into a
@@ -631,8 +643,9 @@ survivor at ``FREQ_GAIN`` = ``PHASE_GAIN`` / 3E, which is 8 x 5461 / 3E
 rounded. The start frequency of block n is then
 
 =============================================================== =========
-Condition on block m                                            FR0(n)
+Condition on block m, the first that holds                      FR0(n)
 =============================================================== =========
+Z(m) = 1, block m started cold                                  0
 S(m) = 0                                                        FF(m)
 S(m) not zero, and U(m) = 0 or N(m) = 1                         0
 S(m) not zero, and block n takes the start frequency (below)    FR0(m)
@@ -641,11 +654,11 @@ S(m) not zero otherwise                                         FC(m)
 
 Block n takes the start frequency when its own ``FREQ_GAIN`` is 0, or when
 block m did not take it itself (R(m) = 0) and either n < 7E or FR0(m) lies at
-least as near to FF(n - 7E) as FC(m) does. R(n) is 1 where block n took the
-start frequency and 0 otherwise. Block n - 7E is the block before block m
-on the same engine, at the end of another chain, and it follows the same
-carrier, so the nearer candidate is taken. A chain that slips again
-after taking FR0(m) takes FC(m) at its next pass.
+least as near to FF(n - 7E) as FC(m) does. R(n) is 1 where the table's fourth
+row gave FR0(n) and 0 otherwise. Block n - 7E is the block before block m on
+the same engine, at the end of another chain, and it follows the same
+carrier, so the nearer candidate is taken. A chain that slips again after
+taking FR0(m) takes FC(m) at its next pass.
 
 From FR = 0 a chain starts within the pull-in range whenever the residual
 carrier is within 2 kHz, so revision B recovers from a loss of signal as
@@ -692,8 +705,11 @@ Set ``FREQ_GAIN`` near ``PHASE_GAIN`` / (3E), which is 20 at a
 pass. Higher gains make the chains ring, and near twice that value they
 diverge.
 
-The first 6E blocks start with no frequency, so revision B starts up under
-revision A's conditions (see `Phase alignment`_ and `Schedule`_). Once the
+The first 6E blocks after a core reset start cold and the next 6E blocks
+with no frequency from the first blocks' phases, so revision B starts up
+under revision A's conditions and limits (see `Phase alignment`_ and
+`Schedule`_), and its frequency passes on from block 12E, taken from blocks
+whose pull came from the residual carrier alone. Once the
 chains run, the loop follows a residual carrier that drifts. In the reference
 model at 20 dB, gains from 15 to 25 follow a drift of 1 kHz per 3072 symbols
 (about 80 MHz/s). At a gain of 20 the blocks start about 4 degrees behind the
@@ -710,7 +726,7 @@ beside the phase product and feeds only FR. Re-tracking forms the error of
 the decided point in its update stage and updates FR in its rotate stage,
 because FR is next needed one step later. Re-tracking also sums the
 distance DS in its update stage and passes N with S. The engine keeps FF,
-FR0, U and R of each block beside its final phase, turn, S and N. It chooses
+FR0, U, R and Z of each block beside its final phase, turn, S and N. It chooses
 the next start frequency and registers it with the start phase before the
 advance, because the choice, the advance and the phase sum do not fit one
 cycle. A block that starts right after the last of its records arrives
