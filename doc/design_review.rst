@@ -245,3 +245,25 @@ F4   A chain that slipped while revision B followed a residual    high     Fixed
                                                                            two (Sequence estimator specification, False lock); the case's
                                                                            allowance admits the one block of its draw.
 ==== ============================================================ ======== ================================================================ ============================================
+
+Fault found in revision B at start-up
+-------------------------------------
+
+A reading of revision B on layout run B20 against the integration notes'
+start-up window found the case below. Layout run B22 carries its fix.
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+F5   Revision B did not start up under revision A's conditions. A high     Fixed in the specification, the model and revision B's RTL. A    Case startup_b (+test=startup_b, and in
+     block that starts cold (the fixed start after a core reset,           block whose chain's previous block started cold starts with no   revision B's +test=frequency_cases): 0 label
+     or a restart after noise) ends with a frequency that holds            frequency from that block's phase, as in revision A, whatever    errors from block 24, against 94 on the RTL
+     the pull of its start offset, and the next block of its               its slip; its own start is not cold, and its final frequency     before the fix, which failed the run.
+     chain advanced its start by that frequency. With the carrier          passes on (Sequence estimator specification, Revision B, Start   tests/startup_draws.py: no lost block in the
+     5 degrees from INITIAL_PHASE and a residual of -1140 Hz,              of a block).                                                     same 800 starts (Run records, Start-up of
+     block 24 started 13.6 degrees ahead of the carrier, locked                                                                             revision B).
+     falsely and lost 94 of its 128 labels; over the documented
+     window 32 of 400 starts within 1.5 kHz and 49 of 400 within
+     2 kHz lost blocks among blocks 24 to 59, where revision A
+     lost none.
+==== ============================================================ ======== ================================================================ ============================================

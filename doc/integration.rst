@@ -97,9 +97,14 @@ A block starts from the phase of the block 24 earlier on the same engine,
 that time. A start 40 degrees from the carrier with a 3 kHz residual locks
 the first 24 blocks 30 degrees off, so they are lost, and this case is
 listed as ``acquisition`` in ``signoff/pending``. Revision B starts its first
-24 blocks with no frequency, so the same limits hold for it at start-up.
-Once its chains run it follows a drifting carrier, as the specification
-describes.
+24 blocks at ``INITIAL_PHASE`` with no frequency and the next 24 from their
+phases with no frequency, as revision A does, so the same limits hold for it
+at start-up, and its chains take a frequency from block 48 on (*Sequence
+estimator specification*, Revision B, Start of a block). The 2 kHz limit
+therefore holds for revision B until block 48 after every core reset: a
+drift that carries the residual beyond it sooner can cost a block of the
+second pass. Once its chains run it follows a drifting carrier, as the
+specification describes.
 
 The block needs no core reset to recover from a false lock. A chain of
 blocks that slips 30 degrees, by noise near these limits, a phase step or a

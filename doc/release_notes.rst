@@ -4,14 +4,14 @@ Release notes
 Release 1.1 (in progress)
 -------------------------
 
-Release 1.1 gates the register clocks for power and mends four faults of
-its first layouts. It is not released yet: the extra DRC rules passed on
-revision B's GDS of run B20 (862 rules, no marker) and have not been run on
-revision A's of run 27. The current layouts are runs 27 (revision A) and B20
-(revision B). ``make signoff`` from a fresh clone of commit ``971393d``
-rebuilt both byte for byte, and both whole sign-offs ended ``SIGNOFF PASS``
-with the figures below (*Run records*, Phase step at a residual carrier
-beyond 2 kHz).
+Release 1.1 gates the register clocks for power and mends five faults found
+on its layouts. It is not released yet: the extra DRC rules have not been
+run in full on revision B's GDS of run B22 or on revision A's of run 27. The
+current layouts are runs 27 (revision A) and B22 (revision B). ``make
+signoff`` from a fresh clone of commit ``cf457b6`` rebuilt run 27 byte for
+byte and gave run B22, and revision A's whole sign-off ended ``SIGNOFF
+PASS`` with the figures below; revision B's was running when this was
+written (*Run records*, Start-up of revision B).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
@@ -50,6 +50,27 @@ beyond 2 kHz).
   single-cycle output gap after a core reset, before block 34 or 35
   (*Interface*, Output link), and revision B's flow clocks each survivor
   memory port from its read registers' leaf. Revision A is unchanged.
+- **Revision B's start-up.** A block that starts cold, at the fixed start
+  after a core reset or at a restart after noise, ends with a frequency
+  that holds the pull of its start offset, and the next block of its chain
+  advanced its start by it. Within the integration notes' start-up window
+  revision B then lost blocks of its second and third passes: in the
+  reference model 32 of 400 starts within 1.5 kHz and 49 of 400 within
+  2 kHz, where revision A lost none. A block whose chain's previous block
+  started cold now starts with no frequency from that block's phase, as in
+  revision A (*Specification*, Revision B, Start of a block), and none of
+  the same starts loses a block. New case ``startup_b`` (no label error from
+  block 24, against 94 before). Revision B's start-up under a drift
+  improved as well; the 2 kHz limit holds for it until block 48
+  (*Integration notes*, Requirement on the block upstream). A loss of
+  signal that begins in the second pass after a core reset now costs a
+  block after the bound a little more often (30 instead of 18 of 1600
+  draws at 2 kHz), and revision B returns from a loss less often than
+  revision A, as before the mend (*Specification*, Revision B, Start of a
+  block). Revision B's ECO stage now hands the far loads of nets on failing
+  paths to a buffer beside the driver, which closed run B22 at the
+  platform's Liberty; at the kit folder's 0.1.4 it misses setup. Revision A
+  is unchanged.
 - **Assertions out of reset.** The merge's assertions act only while its
   core reset is high, and ``make xcheck-reset`` holds both resets from time
   zero.

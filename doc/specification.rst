@@ -325,13 +325,13 @@ at any residual carrier. The step can pull a chain's final frequency off in
 a block that the test does not mark (S = 0), and the chain's next start
 inherits that frequency. The chain then slips at a later pass and loses one
 more block after the bound above, seldom two. In the reference model at
-20 dB, 51 of 1400 steps of 35 to 45 degrees at a constant residual within
-1.5 kHz cost a block after the bound, 5 of them two blocks and 3 a block
-3 x 6E or more blocks after the step, and 10 of 400 such steps at 8 kHz
+20 dB, 42 of 1400 steps of 35 to 45 degrees at a constant residual within
+1.5 kHz cost a block after the bound, 5 of them two blocks and 2 a block
+3 x 6E or more blocks after the step, and 9 of 400 such steps at 8 kHz
 cost one block each. In all these draws every chain decoded again from
 4 x 6E blocks (96 blocks) after the step on. Revision A lost no block after
 the bound in the same 1400 draws at a constant residual (Run records, Phase
-step at a residual carrier beyond 2 kHz).
+step at a residual carrier beyond 2 kHz, and Start-up of revision B).
 
 Output
 ------
@@ -661,8 +661,15 @@ carrier, so the nearer candidate is taken. A chain that slips again after
 taking FR0(m) takes FC(m) at its next pass.
 
 From FR = 0 a chain starts within the pull-in range whenever the residual
-carrier is within 2 kHz, so revision B recovers from a loss of signal as
-revision A does, within 2 x 6E blocks after the signal returns. After a
+carrier is within 2 kHz, so revision B recovers from a loss of signal within
+2 x 6E blocks after the signal returns, but less often than revision A: a
+block of noise alone that the false-lock test passes (S = 0) hands its
+chain a frequency that wandered, and the chain can decode a block with it,
+lose the next and slip only after that. In the reference model at 20 dB,
+with noise alone in blocks 30 to 59, a chain lost a block after that bound
+in 11 of 800 draws at 1 kHz and 30 of 1600 at 2 kHz (revision A: 0 and 16),
+and with noise alone in blocks 130 to 159 in 2 of 400 at 2 kHz (revision A:
+0) (Run records, Start-up of revision B). After a
 phase step or a slip by noise it recovers in the same way also while the
 loop follows a residual carrier beyond 2 kHz, with the occasional extra
 block after a step that `False lock`_ states. A loss of signal beyond 2 kHz
@@ -709,11 +716,14 @@ The first 6E blocks after a core reset start cold and the next 6E blocks
 with no frequency from the first blocks' phases, so revision B starts up
 under revision A's conditions and limits (see `Phase alignment`_ and
 `Schedule`_), and its frequency passes on from block 12E, taken from blocks
-whose pull came from the residual carrier alone. Once the
-chains run, the loop follows a residual carrier that drifts. In the reference
-model at 20 dB, gains from 15 to 25 follow a drift of 1 kHz per 3072 symbols
-(about 80 MHz/s). At a gain of 20 the blocks start about 4 degrees behind the
-carrier on average and 10 degrees at most, which is within the pull-in range.
+whose pull came from the residual carrier alone. Once the chains run, the
+loop follows a residual carrier that drifts. In the reference model at
+20 dB, with starts drawn over the integration notes' window, gains from 15
+to 25 follow a drift of 1 kHz per 3072 symbols (about 80 MHz/s): from block
+12E on the blocks start 3.7 to 5.6 degrees from the carrier on average and
+12.5 to 14.4 degrees at most. One or two of 100 starts lost one block of the
+second pass, where the drift had carried the residual beyond 2 kHz before
+block 12E (Run records, Start-up of revision B).
 
 Implementation
 ~~~~~~~~~~~~~~

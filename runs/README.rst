@@ -68,6 +68,8 @@ B17   3258.72 x 2411.64          routing      -0.503   -39.371  -0.029 1040     
 B18   3258.72 x 2411.64          global route -0.567                   1902                      `27_phase_step_frequency.rst`_
 B19   3258.72 x 2411.64          routing      -0.554   -65.174  -0.068 1933                      `27_phase_step_frequency.rst`_
 B20   3258.72 x 2411.64          GDS, views   +0.373   0.000    +0.108 1291      0     86.4%     `27_phase_step_frequency.rst`_
+B21   3258.72 x 2411.64          GDS, views   -0.077            +0.089 1124      0               `28_startup_b.rst`_
+B22   3258.72 x 2411.64          GDS, views   +0.174   0.000    +0.062 1124      0     87.0%     `28_startup_b.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
@@ -108,9 +110,13 @@ WNS and hold here are the final timing report's with sign-off's 0.1.3
 restart after a false lock (`27_phase_step_frequency.rst`_). B16 to B19 were
 stopped, and their WNS and hold are the flow's where they stopped: after the
 tree (B16), after the repair at global routing (B18), and on the routed
-layout before the ECO stage (B17 and B19). B20 is revision B's current
-layout, which ``make signoff`` from a fresh clone of commit ``971393d``
-rebuilt byte for byte, together with run 27.
+layout before the ECO stage (B17 and B19). ``make signoff`` from a fresh
+clone of commit ``971393d`` rebuilt B20 byte for byte, together with run 27.
+Runs B21 and B22 carry revision B's start frequency after a cold start
+(`28_startup_b.rst`_): B21 is the first layout of that RTL, with its final
+report's WNS and hold, and B22 is B21's routed database through the ECO
+stage that hands far loads of failing nets to a buffer. B22 is revision B's
+current layout.
 
 RTL freeze
 ----------
@@ -140,6 +146,10 @@ RTL changes after freeze, each in revision A and in the patch:
   frequency, and the engine registers its start choice a cycle ahead
   (``eco/revision_b.patch``; the output changes after a slip in revision B
   alone). Runs B16 to B20 are built from it.
+- Release 1.1, revision B only: a block whose chain's previous block started
+  cold starts with no frequency (commit ``4af96a1``; the output changes in
+  the second pass after every core reset and after a restart after noise,
+  in revision B alone). Runs B21 and B22 are built from it.
 
 .. _01_macro_halo.rst: 01_macro_halo.rst
 .. _02_placement_repair.rst: 02_placement_repair.rst
@@ -165,4 +175,5 @@ RTL changes after freeze, each in revision A and in the patch:
 .. _25_own_check_repairs.rst: 25_own_check_repairs.rst
 .. _26_false_lock_and_liberty.rst: 26_false_lock_and_liberty.rst
 .. _27_phase_step_frequency.rst: 27_phase_step_frequency.rst
+.. _28_startup_b.rst: 28_startup_b.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst

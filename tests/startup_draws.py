@@ -23,6 +23,7 @@
 # counted block lies from the carrier at its step 0 (symbol 128n - 32),
 # reduced to the nearest quarter turn, positive where the start is ahead.
 
+import inspect
 import multiprocessing
 import os
 import random
@@ -122,6 +123,11 @@ def main(argv):
     first = int(argv[3]) if len(argv) > 3 else 7000
     freq_gain = int(argv[4]) if len(argv) > 4 else 20
     largest, rate, blocks = PROFILES[profile]
+    # revision A's generator has no drifting carrier, and would give the drift
+    # profile a constant residual that the start phases are not measured against
+    if rate and "frequency_ramp" not in inspect.getsource(gen_cases.build):
+        print("startup_draws: this tree's generator has no drifting carrier, so it cannot draw the drift profile")
+        return 2
     print("startup_draws: %d draws of the %s profile (residual within %.0f Hz at symbol 0, drift %.0f Hz per "
           "3072 symbols, %d blocks), FREQ_GAIN %d, seeds %d to %d, on %d workers" % (
               draws, profile, largest, rate * 3072, blocks, freq_gain, first, first + draws - 1, WORKERS),
@@ -135,11 +141,15 @@ def main(argv):
         len(lost), draws, FIRST_COUNTED, blocks - 1, sum(len(r[3]) for r in lost)))
     print("startup_draws: %d of %d starts lost a block among blocks 0 to %d" % (
         len(early), draws, FIRST_COUNTED - 1))
-    misses = [m for r in results for m in r[5]]
-    print("startup_draws: start phase of blocks %d to %d against the carrier (ahead positive): mean %+.1f, "
-          "mean size %.1f, largest size %.1f degrees" % (
-              FIRST_COUNTED, blocks - 1, sum(misses) / len(misses), sum(abs(m) for m in misses) / len(misses),
-              max(abs(m) for m in misses)))
+    # start phases of the second pass, and of the later passes where there are any
+    for low, high in ((FIRST_COUNTED, 2 * FIRST_COUNTED - 1), (2 * FIRST_COUNTED, blocks - 1)):
+        misses = [m for r in results for m in r[5][low - FIRST_COUNTED:high - FIRST_COUNTED + 1]]
+        if low > high or not misses:
+            continue
+        print("startup_draws: start phase of blocks %d to %d against the carrier (ahead positive): mean %+.1f, "
+              "mean size %.1f, largest size %.1f degrees" % (
+                  low, high, sum(misses) / len(misses), sum(abs(m) for m in misses) / len(misses),
+                  max(abs(m) for m in misses)))
     for seed, residual_hz, offset, wrong, _, _ in lost:
         print("  seed %d, residual %.0f Hz, carrier %+.1f degrees from INITIAL_PHASE at symbol 0: %s" % (
             seed, residual_hz, offset, ", ".join("block %d (%d errors)" % w for w in wrong)))
