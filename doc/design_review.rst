@@ -250,7 +250,8 @@ Fault found in revision B at start-up
 -------------------------------------
 
 A reading of revision B on layout run B20 against the integration notes'
-start-up window found the case below. Layout run B22 carries its fix.
+start-up window found the case below. Layout run B22 carries its fix, and
+fails sign-off's electrical check on one net, so the fix is not signed off.
 
 ==== ============================================================ ======== ================================================================ ============================================
 Case Failing case                                                 Severity Fix or status                                                    Test or run

@@ -10,8 +10,11 @@ run in full on revision B's GDS of run B22 or on revision A's of run 27. The
 current layouts are runs 27 (revision A) and B22 (revision B). ``make
 signoff`` from a fresh clone of commit ``cf457b6`` rebuilt run 27 byte for
 byte and gave run B22, and revision A's whole sign-off ended ``SIGNOFF
-PASS`` with the figures below; revision B's was running when this was
-written (*Run records*, Start-up of revision B).
+PASS`` with the figures below. Revision B's whole sign-off on run B22
+**failed** its ``electrical`` check on one net that the ECO stage's limit
+repair left over its capacitance and slew limits, so revision B's last
+signed-off layout is still run B20, whose RTL lacks the start-up mend
+(*Run records*, Start-up of revision B).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and

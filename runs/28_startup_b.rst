@@ -339,7 +339,36 @@ before; the survivors are ``turn_pointer`` and ``read_next`` of the
 testbench notes.
 
 Revision B's whole sign-off started at 18:50 in its copy, with nothing
-beside it. It was still running when this record was first committed.
+beside it. Its ``electrical`` check **failed** (13 of 19 items) on one net,
+in every mode at the slow corner and in capacitance at the typical one:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 5320 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst load_slew636694/A 3.068 ns (at most 2.507), load_slew634264/A 2.687 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst load_slew636688/X 682.5 fF (at most 600)
+
+``load_slew636688`` is a buffer of the ECO stage's limit repair. The stage
+repairs the limits and routes the changed nets again for at most three more
+rounds; on run B22 the least headroom read -0.324, -0.142 and -0.045 before
+rounds 2 to 4 and -0.226 after the last, and the stage then ended without
+failing, since nothing after it judges slew or capacitance but sign-off.
+Run B20's rounds had ended above the stage's aim. The stage must fail, or
+go on, while a limit is broken; that was not done here. Every other check
+that had ended passed: ``design``, ``size``, ``bench`` (16 of 16, with
+``FIGURE startup_b_label_errors 0``, ``frequency`` 3, ``signal_loss_b`` 1,
+``phase_step_b`` 90, ``zero_gain_differing_symbols`` 0), ``structure``,
+``antenna``, ``coverage``, ``crossings``, ``placement``, ``equiv``,
+``grid``, ``frozen``, ``gatesim``, ``drc``, ``mutants`` (survivors
+``turn_pointer`` and ``read_next``), ``power``, ``lvs`` (11 of 11),
+``parasitics``, ``macros``, ``slack`` (39 of 39), ``corners``, ``rtl``
+(7 of 7), ``exceptions``, ``constrained``, ``clocks``, ``sdc`` and ``ir``
+(VDD 0.12%, VSS 0.50%). Its ``routing`` check was still running at 21:10,
+when this record was committed, so the run's figures line, verdict and its
+rows of ``runs/signoff.csv`` were not read, and ``make handoff-sta``, which
+needs its report, was not run. Run B22 is therefore **not signed off**;
+revision B's last layout with ``SIGNOFF PASS`` stays run B20, whose RTL
+lacks the mend.
 
 ``make handoff`` ran in the clone during revision A's whole sign-off
 (2 min 15 s) and passed for both revisions, 18 files and ``MANIFEST.csv``
@@ -366,6 +395,10 @@ theirs is given.
 Listed weaknesses and what was not run
 --------------------------------------
 
+- Run B22 fails sign-off's ``electrical`` check on one net that the ECO
+  stage's limit repair left over its limits (above); the stage does not fail
+  on that. A new layout of revision B and its whole sign-off are needed.
+- ``make handoff-sta`` was not run on run B22.
 - Run B22 misses setup at the kit folder's cell Liberty (0.1.4): -0.084 ns
   at the ECO stage, on the trellis's rotation-to-error paths. Run B20 closed
   at both revisions. It closes at the platform's 0.1.3, which sign-off reads.

@@ -116,7 +116,8 @@ Runs B21 and B22 carry revision B's start frequency after a cold start
 (`28_startup_b.rst`_): B21 is the first layout of that RTL, with its final
 report's WNS and hold, and B22 is B21's routed database through the ECO
 stage that hands far loads of failing nets to a buffer. B22 is revision B's
-current layout.
+current layout; it fails sign-off's electrical check on one net, so B20 is
+revision B's last signed-off layout.
 
 RTL freeze
 ----------
