@@ -165,6 +165,167 @@ while {[limit_headroom] < 0.1 && $round < 4} {
   extract_routed $eco_dir/after.spef
 }
 
+# Give stronger drivers to the nets that still come near a limit
+# The repair above plans its buffers on straight wires. A net from the
+# distributor down to engine 0 or 1 crosses the SRAM rows of engines 1 and 2,
+# which signal wires pass only through the narrow gaps between the SRAMs, so
+# the router can take it round the rows through the channel instead: in run
+# B22 the last repair round gave a buffer's net a span of 612 um that was
+# routed in 3154 um, with 683 fF on a cell that takes 600 fF and a slew of
+# 3.07 ns at its load, and each round of the same repair planned new buffers
+# on straight wires again. Each round here reads the slew and capacitance of
+# the pins on the extracted wires and gives the driver of each net that comes
+# within a tenth of a limit the next stronger cell of its own kind, with the
+# same pins. Every other cell is locked while the resized ones are legalized,
+# so only these move, and only their nets are routed again. A resized cell
+# can then move far where no site beside it is free. Clock nets, SRAMs, clock
+# gates, nets driven by a port and cells that are the strongest of their kind
+# are left as they are, and a layout that still breaks a limit after the last
+# round stops the stage.
+
+# Pins whose slack to a slew or capacitance limit is under a share of the limit
+# The report lists the worst 5000 pins of each limit in order of slack, so
+# every pin that breaks a limit comes first; a pin that keeps under a tenth
+# of a large limit beyond those rows is not upsized, and the stage's limit
+# check below still reads every pin. Every line of the report must be one of
+# its known lines, or a note or warning that the session printed while
+# timing it.
+proc near_limit_pins {share} {
+  set file $::env(RESULTS_DIR)/eco/limits.rpt
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $file
+  set pins {}
+  set rows 0
+  set sections 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq "" || [regexp {^-+$} $line]
+        || [regexp {^Pin +Limit +(Slew|Cap) +Slack$} $line]
+        || [regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\] } $line]} {
+      continue
+    }
+    if {$line eq "max slew" || $line eq "max capacitance"} {
+      incr sections
+      continue
+    }
+    if {![regexp {^(\S+) +(-?[0-9.]+) +(-?[0-9.]+) +(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack verdict]} {
+      close $channel
+      utl::error FLW 944 "eco: line not read in $file: $line"
+    }
+    incr rows
+    if {$limit > 0 && $slack < $share * $limit} {
+      dict set pins $pin 1
+    }
+  }
+  close $channel
+  if {$sections != 2 || $rows == 0} {
+    utl::error FLW 945 "eco: $file has $sections of 2 limit sections and $rows rows"
+  }
+  return [dict keys $pins]
+}
+
+# The next stronger cell of a cell's kind: the same name with a larger drive
+# number, not one that the flow may not use
+proc stronger_cell {ref} {
+  if {![regexp {^(.+)_([0-9]+)$} $ref -> kind size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib_cell [get_lib_cells -quiet */${kind}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || "${kind}_$other" ne $name || $other <= $size} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && ($best eq "" || $other < $best_size)} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+# Drivers to resize, as a dictionary of instance name and new cell
+proc drivers_to_upsize {pins} {
+  set plan {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 947 "eco: no pin $name of the limit report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock] || [get_property $cell is_clock_gate]} {
+        continue
+      }
+      set stronger [stronger_cell [get_property $cell ref_name]]
+      if {$stronger eq ""} {
+        puts "eco: $name: driver [get_full_name $cell] ([get_property $cell ref_name]) has no stronger cell"
+        continue
+      }
+      dict set plan [$inst getName] $stronger
+    }
+  }
+  return $plan
+}
+
+# Resize the planned drivers and legalize them alone
+proc upsize_drivers {plan} {
+  set block [ord::get_db_block]
+  dict for {name cell} $plan {
+    set inst [$block findInst $name]
+    set before [[$inst getMaster] getName]
+    if {![replace_cell [sta::db_inst_to_sta $inst] $cell]} {
+      utl::error FLW 948 "eco: $name could not be resized to $cell"
+    }
+    puts "eco: $name $before -> $cell"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $plan [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set upsize_round 0
+while {[limit_headroom] < 0.1 && $upsize_round < 4} {
+  set plan [drivers_to_upsize [near_limit_pins 0.1]]
+  if {[dict size $plan] == 0} {
+    puts "eco: least limit headroom [format %.3f [limit_headroom]], no driver to upsize"
+    break
+  }
+  incr upsize_round
+  incr round
+  puts "eco: least limit headroom [format %.3f [limit_headroom]] after routing, upsizing round $upsize_round, [dict size $plan] drivers"
+  report_check_types -max_slew -max_capacitance -violators
+  note_cells
+  remove_fillers
+  global_route -start_incremental
+  upsize_drivers $plan
+  route_changed $round
+  extract_routed $eco_dir/after.spef
+}
+if {[limit_headroom] < 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  utl::error FLW 946 "eco: a slew or capacitance limit is still broken on the routed wires, least headroom [format %.3f [limit_headroom]]"
+}
+
 # Report the timing that the ECO leaves
 puts "eco: after repair"
 report_worst_slack -max -digits 3
