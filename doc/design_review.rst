@@ -110,7 +110,8 @@ C1   Revision B, run B6: a slew of 2.697 ns against 2.507 ns at   high     The E
      so the flow could not see the miss.                                   until every net keeps a tenth of its limits, which also covers
                                                                            the metal fill. A detoured net is buffered where it was routed;
                                                                            the macros stay in place and no routing gap was opened through
-                                                                           the middle rows.
+                                                                           the middle rows. Nets still near a limit then get stronger
+                                                                           drivers, and a limit still broken stops the stage (F6).
 C2   The floorplan and integration documents give the block 2% of medium   A goal of at most 2% on sign-off's worst-rail figure ir_drop_pct Whole sign-off of both revisions: ir check
      the 3% IR budget per rail, but sign-off held the block to             in signoff/rsse.toml. The command refuses a second ir_drop_pct   and goals
      the locked 3%, so the stated share was never checked.                 under [limits] once the locked file sets one. The README gives
@@ -250,8 +251,7 @@ Fault found in revision B at start-up
 -------------------------------------
 
 A reading of revision B on layout run B20 against the integration notes'
-start-up window found the case below. Layout run B22 carries its fix, and
-fails sign-off's electrical check on one net, so the fix is not signed off.
+start-up window found the case below. Layout runs B22 and B23 carry its fix.
 
 ==== ============================================================ ======== ================================================================ ============================================
 Case Failing case                                                 Severity Fix or status                                                    Test or run
@@ -267,4 +267,23 @@ F5   Revision B did not start up under revision A's conditions. A high     Fixed
      window 32 of 400 starts within 1.5 kHz and 49 of 400 within
      2 kHz lost blocks among blocks 24 to 59, where revision A
      lost none.
+==== ============================================================ ======== ================================================================ ============================================
+
+Fault found in revision B's sign-off on run B22
+-----------------------------------------------
+
+Revision B's whole sign-off on layout run B22 found the case below. Layout
+run B23 carries its fix.
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+F6   Sign-off's electrical check failed on run B22: one buffer of high     Fixed in the flow. After its repair rounds the ECO stage reads   Run B23: headroom +0.100 after one upsizing
+     the ECO stage's limit repair drove 682.5 fF against 600 fF,           every pin's slew and capacitance on the extracted wires, gives   round; sign-off's electrical check 19 of 19
+     and its load and another buffer's saw slews of 3.07 and               the driver of each net within a tenth of a limit the next        and revision B's whole sign-off (Run
+     2.69 ns against 2.507 ns. The repair plans buffers on                 stronger cell of its kind, legalizes it with every other cell    records, Limits on the routed wires). With
+     straight wires, the router took two nets from the                     locked and routes only its nets again, for up to four rounds,    the upsizing rounds bound to none the stage
+     distributor to engine 0 round the SRAM rows of engines 1              and stops with an error while any limit is still broken.         stops with FLW-946 on run B22's database.
+     and 2 in five times their span, and the stage wrote its
+     database with the limits broken.
 ==== ============================================================ ======== ================================================================ ============================================

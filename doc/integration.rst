@@ -207,12 +207,15 @@ sign-off).
   (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``) holds revision 0.1.4,
   which adds pin capacitance ranges and times these layouts slower in setup
   and in hold. The layouts are synthesized and repaired against revision
-  0.1.4 and signed off with 0.1.3, and every figure of the hand-off check is
-  positive with both. With 0.1.4 the worst are func setup at the slow corner,
-  +0.015 ns (A, run 27) and +0.119 ns (B, run B20), and hold at the fast
-  corner, +0.090 ns and +0.065 ns, so revision A has almost no setup margin
-  left with the kit's current Liberty (Run records, Phase step at a residual
-  carrier beyond 2 kHz). The sign-off command itself times with revision 0.1.3 only.
+  0.1.4 and signed off with 0.1.3. Revision A's hand-off check is positive
+  with both: with 0.1.4 its worst are func setup at the slow corner,
+  +0.015 ns (run 27), and hold at the fast corner, +0.090 ns, so it has
+  almost no setup margin left with the kit's current Liberty (Run records,
+  Phase step at a residual carrier beyond 2 kHz). Revision B's run B23 is
+  positive with 0.1.3 but misses func setup at the slow corner with 0.1.4 by
+  0.090 ns, with +0.027 ns of hold at the fast corner (Run records, Limits
+  on the routed wires). The sign-off command itself times with revision
+  0.1.3 only.
 - **Antenna diodes.** The netlist leaves out the physical-only cells, as
   sign-off's does, so a timing session warns that the parasitics name a few
   antenna diodes (``ANTENNA_1``, and up to ``ANTENNA_3`` in revision B) that

@@ -4,17 +4,15 @@ Release notes
 Release 1.1 (in progress)
 -------------------------
 
-Release 1.1 gates the register clocks for power and mends five faults found
+Release 1.1 gates the register clocks for power and mends six faults found
 on its layouts. It is not released yet: the extra DRC rules have not been
-run in full on revision B's GDS of run B22 or on revision A's of run 27. The
-current layouts are runs 27 (revision A) and B22 (revision B). ``make
+run in full on revision B's GDS of run B23 or on revision A's of run 27. The
+current layouts are runs 27 (revision A) and B23 (revision B). ``make
 signoff`` from a fresh clone of commit ``cf457b6`` rebuilt run 27 byte for
-byte and gave run B22, and revision A's whole sign-off ended ``SIGNOFF
-PASS`` with the figures below. Revision B's whole sign-off on run B22
-**failed** its ``electrical`` check on one net that the ECO stage's limit
-repair left over its capacitance and slew limits, so revision B's last
-signed-off layout is still run B20, whose RTL lacks the start-up mend
-(*Run records*, Start-up of revision B).
+byte, and revision A's whole sign-off ended ``SIGNOFF PASS`` with the
+figures below. Revision B's whole sign-off on run B23 ended ``SIGNOFF
+PASS`` on 27 December 2026, in a build of commit ``8206810`` that started
+empty (*Run records*, Limits on the routed wires).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
@@ -71,9 +69,22 @@ signed-off layout is still run B20, whose RTL lacks the start-up mend
   draws at 2 kHz), and revision B returns from a loss less often than
   revision A, as before the mend (*Specification*, Revision B, Start of a
   block). Revision B's ECO stage now hands the far loads of nets on failing
-  paths to a buffer beside the driver, which closed run B22 at the
-  platform's Liberty; at the kit folder's 0.1.4 it misses setup. Revision A
+  paths to a buffer beside the driver, which closed runs B22 and B23 at the
+  platform's Liberty; at the kit folder's 0.1.4 they miss setup. Revision A
   is unchanged.
+- **Limits on the routed wires.** Revision B's whole sign-off on run B22
+  failed its ``electrical`` check: one buffer drove 682.5 fF against its
+  600 fF, and two loads saw slews of 3.07 and 2.69 ns against 2.507 ns. The
+  ECO stage's limit repair plans buffers on straight wires, the router took
+  two nets from the distributor to engine 0 round the SRAM rows of engines 1
+  and 2 in five times their span, and the stage wrote its database with the
+  limits broken. After its repair rounds the stage now gives the driver of
+  each net within a tenth of a limit on the extracted wires the next
+  stronger cell of its kind, for up to four rounds, and stops while a limit
+  is broken. Run B23 is run B22 through it: two buffers upsized, 0.100 of
+  headroom, sign-off's ``electrical`` check 19 of 19 (*Run records*, Limits
+  on the routed wires). Revision A's ECO stage starts no upsizing round, and
+  run 27 is unchanged.
 - **Assertions out of reset.** The merge's assertions act only while its
   core reset is high, and ``make xcheck-reset`` holds both resets from time
   zero.
@@ -92,17 +103,20 @@ signed-off layout is still run B20, whose RTL lacks the start-up mend
 - **Tree skew bound of 0.15 ns**, since each trellis stage now has its own
   gated subtree. Revision B's flow keeps 0.3 ns of setup in hand in the
   repair after the tree and at global routing.
-- Utilization by the floorplan check: 73.01% (A) and 86.38% (B, run B20),
+- Utilization by the floorplan check: 73.01% (A) and 86.96% (B, run B23),
   still listed as open.
 - Revision A's whole sign-off on run 27 ended ``SIGNOFF PASS`` (29 checks),
   with +0.0621 ns of setup, +0.1071 ns of hold and 236.14 mW. Its ``rtl``
   check passed (7 of 7). The cause of its failure on run 26 was not found.
-  Revision B's on run B20 ended ``SIGNOFF PASS`` (29 checks), with
-  +0.3742 ns of setup, +0.1075 ns of hold and 245.46 mW (run B15, before
+  Revision B's on run B23 ended ``SIGNOFF PASS`` (29 checks), with
+  +0.1745 ns of setup, +0.0620 ns of hold and 252.20 mW (run B20, before
+  the start-up mend: +0.3742 ns, +0.1075 ns and 245.46 mW; run B15, before
   the restart changed: +0.1800 ns, +0.1042 ns and 241.53 mW). ``make
-  handoff-sta`` on runs 27 and B20 is positive at both cell Liberty
-  revisions, with +0.1189 ns of setup and +0.0650 ns of hold for revision B
-  at 0.1.4. CI from a fresh clone of commit ``e5777b9`` passed in 1122 s.
+  handoff-sta`` on runs 27 and B20 was positive at both cell Liberty
+  revisions. On run B23's hand-off folder, timed alone, revision B misses
+  func setup at 0.1.4 by 0.0897 ns, with +0.0267 ns of hold, and agrees with
+  sign-off within 0.003 ns at 0.1.3. CI from a fresh clone of commit
+  ``e5777b9`` passed in 1122 s.
 - ``make signoff`` runs the own checks before the whole sign-offs, not
   beside them, since a whole run takes up to 44.5 GB. It took 3 h 36 min at
   commit ``9962ed4``.

@@ -70,6 +70,7 @@ B19   3258.72 x 2411.64          routing      -0.554   -65.174  -0.068 1933     
 B20   3258.72 x 2411.64          GDS, views   +0.373   0.000    +0.108 1291      0     86.4%     `27_phase_step_frequency.rst`_
 B21   3258.72 x 2411.64          GDS, views   -0.077            +0.089 1124      0               `28_startup_b.rst`_
 B22   3258.72 x 2411.64          GDS, views   +0.174   0.000    +0.062 1124      0     87.0%     `28_startup_b.rst`_
+B23   3258.72 x 2411.64          GDS, views   +0.174   0.000    +0.062 1124      0     87.0%     `29_routed_limits.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
@@ -115,9 +116,11 @@ clone of commit ``971393d`` rebuilt B20 byte for byte, together with run 27.
 Runs B21 and B22 carry revision B's start frequency after a cold start
 (`28_startup_b.rst`_): B21 is the first layout of that RTL, with its final
 report's WNS and hold, and B22 is B21's routed database through the ECO
-stage that hands far loads of failing nets to a buffer. B22 is revision B's
-current layout; it fails sign-off's electrical check on one net, so B20 is
-revision B's last signed-off layout.
+stage that hands far loads of failing nets to a buffer; it failed sign-off's
+electrical check on one net. B23 is B22's routed database through the ECO
+stage that upsizes the drivers of nets still near a limit and fails while a
+limit is broken (`29_routed_limits.rst`_), and is revision B's current
+layout.
 
 RTL freeze
 ----------
@@ -177,4 +180,5 @@ RTL changes after freeze, each in revision A and in the patch:
 .. _26_false_lock_and_liberty.rst: 26_false_lock_and_liberty.rst
 .. _27_phase_step_frequency.rst: 27_phase_step_frequency.rst
 .. _28_startup_b.rst: 28_startup_b.rst
+.. _29_routed_limits.rst: 29_routed_limits.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst
