@@ -141,7 +141,10 @@ same as run B22's. Run B23's final DEF has
 MD5 ``0f4060a7ea77db550990aafe677d4d97`` and its GDS
 ``3e34caa7dc7300a1acb56d153eeaf637``. A scratch copy of run B22's build
 with the first version of the stage, whose reader did not yet pass over
-notes, gave the same DEF and GDS.
+notes, gave the same DEF and GDS, and so did a fresh clone of commit
+``f32cdd7`` with an empty build, in which ``make revb-source`` and revision
+B's ``make synth`` and ``make gds`` ran in 36 minutes beside a run of the
+kit's extra DRC rules on run B23's GDS.
 
 Sign-off
 --------
@@ -220,7 +223,8 @@ Listed weaknesses and what was not run
 - ``make signoff`` from a fresh clone was not run. The layouts, the own
   checks above and revision B's whole sign-off ran in the working copy's
   build, which started empty this day and was built from the committed
-  files. Revision A's whole sign-off and its own checks were not run again,
+  files; a fresh clone rebuilt run B23 byte for byte (above), but ran no
+  check on it. Revision A's whole sign-off and its own checks were not run again,
   since run 27's DEF and GDS are unchanged; nor were revision B's
   ``xcheck``, ``xcheck-reset``, ``equiv-synth`` and ``compare-revisions``,
   whose RTL is unchanged since ``make signoff`` at commit ``cf457b6``.
