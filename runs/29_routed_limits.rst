@@ -230,5 +230,9 @@ Listed weaknesses and what was not run
   whose RTL is unchanged since ``make signoff`` at commit ``cf457b6``.
 - ``make handoff-sta`` itself, which needs revision A's sign-off report; its
   script ran on revision B alone (above).
-- The kit's extra DRC rules on run B23's GDS, as on run B22's and run 27's.
+- The kit's extra DRC rules on run B23's GDS were not run in full, as on run
+  B22's and run 27's. ``signoff run signoff/rsse_extra_drc.toml --only drc
+  -j 4 -D revision=b`` started at 23:20 and was stopped at 01:12, before it
+  ended, so that these commits landed in time; its longest part,
+  ``extra0``, was still running, and no figure of it is given.
 - CI (``.ci/run``) on these commits.
