@@ -287,3 +287,23 @@ F6   Sign-off's electrical check failed on run B22: one buffer of high     Fixed
      and 2 in five times their span, and the stage wrote its
      database with the limits broken.
 ==== ============================================================ ======== ================================================================ ============================================
+
+Fault found in revision B after a loss of signal
+------------------------------------------------
+
+Draws of revision B's return from a loss of signal in the reference model
+found the case below. Layout run B24 carries its fix.
+
+==== ============================================================ ======== ================================================================ ============================================
+Case Failing case                                                 Severity Fix or status                                                    Test or run
+==== ============================================================ ======== ================================================================ ============================================
+F7   After a loss of signal revision B now and then lost one more high     Fixed in the specification, the model and revision B's RTL. A    Case noise_pass_b (+test=noise_pass_b, and
+     block of one chain after the 48-block bound. A block of               block whose block m counts as noise starts with no frequency,    in revision B's +test=false_lock): 0 label
+     noise alone that the false-lock test passed (S = 0) handed            whatever S(m), and its start is cold, so the chain's next block  errors from block 108, against 94 on the RTL
+     its wandered final frequency on. With a residual of -449 Hz,          starts with none as well (Sequence estimator specification,      before the fix, which failed the run.
+     block 71 took block 47's and started 43 degrees off the               Revision B, Start of a block). The trust flag U, which only      tests/loss_draws.py window: no draw of 1200
+     carrier, block 95 decoded, and block 119, after the bound,            deferred the restart to the chain's next slip, is gone.          loses a block after the bound, against 12
+     lost 94 of its 128 labels. Over 1200 draws with the residual                                                                           before (Run records, Noise that passes the
+     within 1.5 kHz, 12 lost a block after the bound, where                                                                                 false-lock test).
+     revision A lost none.
+==== ============================================================ ======== ================================================================ ============================================

@@ -65,8 +65,8 @@ block at which a load takes effect).
 With ``FREQ_GAIN`` at 0 since the last core reset, revision B's output equals
 revision A's bit for bit, so you can ship revision B in a GEO payload and keep
 revision A's behaviour. A ``FREQ_GAIN`` set to 0 while running holds each
-chain's frequency until the next core reset, or until a slip after a block
-that counts as noise starts the chain again with no frequency
+chain's frequency until the next core reset, or until a block that counts
+as noise starts the chain again with no frequency
 (*Sequence estimator specification*, Revision B, Start of a block).
 For a drifting carrier, set it near ``PHASE_GAIN`` / 12 (20 at a
 ``PHASE_GAIN`` of 240). Higher gains make the loop ring, and near twice that
@@ -116,13 +116,16 @@ resume one, two or three quarter turns from its frame before the loss, so
 the frame synchronization after the demapper must resolve the quarter turn
 again, as it must after a core reset. In revision B a chain that slips by
 noise or a phase step keeps its frequency, so it recovers in the same way
-while the loop follows a residual carrier beyond 2 kHz. After a phase step
-of about 40 to 45 degrees, at any residual, a chain now and then loses one
-more block after the bound, seldom two; in the reference model's draws
-every chain decoded again at most 96 blocks (12,288 symbols) after the step
-(*Sequence estimator specification*, False lock). After a loss of
-signal its frequency is lost and it starts again with none, so it recovers
-only while the residual carrier is within 2 kHz.
+while the loop follows a residual carrier beyond 2 kHz. A block that counts
+as noise by the distance of its decided points starts its chain again with
+no frequency: every block of noise alone does, and at 12 dB about one block
+in six with a signal, so beyond 2 kHz revision B loses more blocks there.
+After a phase step of about 40 to 45 degrees, at any residual, a chain now
+and then loses one more block after the bound, seldom two; in the reference
+model's draws every chain decoded again at most 96 blocks (12,288 symbols)
+after the step (*Sequence estimator specification*, False lock). After a
+loss of signal its frequency is lost and it starts again with none, so it
+recovers only while the residual carrier is within 2 kHz.
 
 Hand-off folder
 ---------------

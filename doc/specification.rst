@@ -317,8 +317,8 @@ after the input is back within the limits of the integration notes, without
 a core reset. The output may then resume a whole number of quarter turns
 from its frame before the loss, since nothing in a 16APSK (4+12) stream
 marks the quarter turn. A phase step is repaired in the same way. Revision B
-keeps each chain's frequency through such a repair, except after noise alone
-(see `Start of a block`_ under `Revision B`_).
+keeps each chain's frequency through such a repair, except after a block that
+counts as noise (see `Start of a block`_ under `Revision B`_).
 
 In revision B, a step of about 40 to 45 degrees now and then costs more,
 at any residual carrier. The step can pull a chain's final frequency off in
@@ -598,8 +598,13 @@ that started cold holds the pull of its start offset as well as the residual
 carrier, about 600 per 5 degrees. A block whose block m started cold
 therefore starts with no frequency, FR0(n) = 0, from PF(m) as in revision A,
 whatever S(m); its own start is not cold, its warm-up pulls in only what the
-residual carrier turned over the G steps, and its FF(n) passes on. Otherwise
-a block whose block m has S(m) = 0 starts with FR0(n) = FF(m). A chain that
+residual carrier turned over the G steps, and its FF(n) passes on.
+
+After noise alone, as while the signal is absent, the frequency and the
+phase have wandered at random, whatever the false-lock test found. A block
+whose block m counts as noise (N(m) = 1, below) therefore starts again with
+no frequency, FR0(n) = 0, whatever S(m), and its start is cold. Otherwise a
+block whose block m has S(m) = 0 starts with FR0(n) = FF(m). A chain that
 slipped needs a frequency that its slip did not disturb, and the choice
 depends on why it slipped:
 
@@ -609,8 +614,6 @@ depends on why it slipped:
 - A frequency that was off starts the chain that far from the carrier, and
   FF(m) is right once the frequency that the pull of a twelfth of a turn put
   into it is taken out. FC(m) below is right.
-- After noise alone, as while the signal is absent, the frequency has
-  wandered at random, and the chain starts again with none.
 
 Re-tracking therefore also sums the distance of every decided point of steps
 32 to 159 from its sample,
@@ -621,21 +624,20 @@ Re-tracking therefore also sums the distance of every decided point of steps
    N(m)  = 1 if DS(m) >= 3072, otherwise 0
 
 and a block with N(m) = 1 counts as noise. A mean distance of 24 a step lies
-between blocks in true or false lock at 20 dB (at most 2128 in the reference
-model) and noise alone at the signal's power (3497 or more). At 12 dB, 143 of
-800 blocks count as noise, and a chain with such a block restarts after its
-next slip with no frequency.
+between blocks in true or false lock at 20 dB (at most 2132 in the reference
+model) and noise alone at the signal's power (3492 or more). The noise mark,
+not S, must end a chain's frequency, because the decided inner points of
+noise alone pull no way on average and the false-lock test passes most such
+blocks. At 12 dB, 138 of 800 blocks count as noise, and the next block of
+each such chain starts with no frequency, as every block of revision A does
+(Run records, Noise that passes the false-lock test).
 
-A chain's frequency is trusted, U = 1, from a start with no frequency and
-after any slip, and it stays trusted only through blocks that are not noise:
+A block starts cold, Z = 1, in these two cases:
 
 .. code-block:: text
 
-   U(n)  = 1                  for the first 6E blocks and when S(m) is not zero
-         = U(m) and not N(m)  when S(m) = 0
-   Z(n)  = 1                  for the first 6E blocks, and when S(m) is not zero
-                              and U(m) = 0 or N(m) = 1
-         = 0                  otherwise
+   Z(n)  = 1   for the first 6E blocks, and when N(m) = 1
+         = 0   otherwise
    FC(m) = satF(FF(m) + 3641*S(m))
 
 3641 is the frequency that a pull of a twelfth of a turn puts into a
@@ -646,8 +648,8 @@ rounded. The start frequency of block n is then
 Condition on block m, the first that holds                      FR0(n)
 =============================================================== =========
 Z(m) = 1, block m started cold                                  0
+N(m) = 1, block m counts as noise                               0
 S(m) = 0                                                        FF(m)
-S(m) not zero, and U(m) = 0 or N(m) = 1                         0
 S(m) not zero, and block n takes the start frequency (below)    FR0(m)
 S(m) not zero otherwise                                         FC(m)
 =============================================================== =========
@@ -662,17 +664,24 @@ taking FR0(m) takes FC(m) at its next pass.
 
 From FR = 0 a chain starts within the pull-in range whenever the residual
 carrier is within 2 kHz, so revision B recovers from a loss of signal within
-2 x 6E blocks after the signal returns, but less often than revision A: a
-block of noise alone that the false-lock test passes (S = 0) hands its
-chain a frequency that wandered, and the chain can decode a block with it,
-lose the next and slip only after that. In the reference model at 20 dB,
-with noise alone in blocks 30 to 59, a chain lost a block after that bound
-in 11 of 800 draws at 1 kHz and 30 of 1600 at 2 kHz (revision A: 0 and 16),
-and with noise alone in blocks 130 to 159 in 2 of 400 at 2 kHz (revision A:
-0) (Run records, Start-up of revision B). After a
+2 x 6E blocks after the signal returns, as revision A does. The first block
+of each chain after the return starts cold from the phase of its block of
+noise, the second starts with no frequency from the first block's phase as
+the false-lock test corrects it, and the frequency passes on from the
+third. In the reference model at 20 dB with noise alone in blocks 30 to 59,
+no chain lost a block after that bound in 1200 draws with the residual
+drawn within 1.5 kHz and the carrier within 3 degrees of ``INITIAL_PHASE``,
+nor in 800 draws at 1 kHz or 1600 at 2 kHz, and none did with noise alone
+in blocks 130 to 159 in 400 draws at 2 kHz. Revision A lost a block after
+the bound in 16 of the 1600 draws at 2 kHz and in none of the others (Run
+records, Noise that passes the false-lock test). After a
 phase step or a slip by noise it recovers in the same way also while the
 loop follows a residual carrier beyond 2 kHz, with the occasional extra
-block after a step that `False lock`_ states. A loss of signal beyond 2 kHz
+block after a step that `False lock`_ states. This holds where a block with
+a signal does not count as noise, as at 14 dB and above in the reference
+model. At 12 dB such blocks start their chains again with no frequency, and
+beyond 2 kHz revision B then loses more blocks than with the frequency kept
+(Run records, Noise that passes the false-lock test). A loss of signal beyond 2 kHz
 is not recovered, because revision B has no frequency acquisition (Run
 records, Phase step at a residual carrier beyond 2 kHz).
 
@@ -693,8 +702,8 @@ step:
 With ``FREQ_GAIN`` at 0 since the last core reset every FR stays zero and
 the start phase gets no advance, so revision B's output equals revision A's
 bit for bit. A ``FREQ_GAIN`` set to 0 while running holds each chain's
-frequency until the next core reset, or until a slip after a block that
-counts as noise starts the chain again with no frequency.
+frequency until the next core reset, or until a block that counts as noise
+starts the chain again with no frequency.
 
 Frequency gain
 ~~~~~~~~~~~~~~
@@ -736,7 +745,7 @@ beside the phase product and feeds only FR. Re-tracking forms the error of
 the decided point in its update stage and updates FR in its rotate stage,
 because FR is next needed one step later. Re-tracking also sums the
 distance DS in its update stage and passes N with S. The engine keeps FF,
-FR0, U, R and Z of each block beside its final phase, turn, S and N. It chooses
+FR0, R and Z of each block beside its final phase, turn, S and N. It chooses
 the next start frequency and registers it with the start phase before the
 advance, because the choice, the advance and the phase sum do not fit one
 cycle. A block that starts right after the last of its records arrives

@@ -63,7 +63,7 @@ re-tracking gives two cycles after a block's last decided step, and a block
 starts only once the block 6E before it has its final phase, its turn and its
 S (*Sequence estimator specification*, False lock). In revision B it also
 keeps the noise mark N beside S, and each block's start frequency with its
-trust and restore bits, and it chooses and registers the next start
+restore and cold-start bits, and it chooses and registers the next start
 frequency a cycle before the block can start (*Sequence estimator
 specification*, Revision B, Implementation).
 

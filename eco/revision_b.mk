@@ -3,7 +3,7 @@
 REVB_DIR := build/revb
 REVB_SOURCE := $(REVB_DIR)/src
 REVB_PATCH := eco/revision_b.patch
-REVB_CASES := frequency frequency_limit signal_loss_b phase_step_b trust_b startup_b
+REVB_CASES := frequency frequency_limit signal_loss_b phase_step_b trust_b startup_b noise_pass_b
 REVB_EXTRA_RUNS := frequency_cases
 REVB_RUNS = $(BENCH_RUNS) $(REVB_CASES) $(REVB_EXTRA_RUNS)
 

@@ -4,20 +4,27 @@
 # Run it in the tree of the revision to be measured: revision A's in the
 # project root, revision B's in its patched copy (build/revb/src).
 #
-#   python3 tests/loss_draws.py early|late HZ [DRAWS [FIRST_SEED]]
-#       early: noise alone in blocks 30 to 59, which begin in the second
-#              pass after the core reset
-#       late:  noise alone in blocks 130 to 159, with every chain running
+#   python3 tests/loss_draws.py early|late|window HZ [DRAWS [FIRST_SEED]]
+#       early:  noise alone in blocks 30 to 59, which begin in the second
+#               pass after the core reset
+#       late:   noise alone in blocks 130 to 159, with every chain running
+#       window: noise alone in blocks 30 to 59 of 360, with the residual
+#               and INITIAL_PHASE drawn
 #
-# Each draw has a constant residual of HZ, positive for even seeds and
-# negative for odd ones, the carrier 2 degrees from INITIAL_PHASE at symbol
-# 0, PHASE_GAIN 240, FREQ_GAIN 20 where the revision has it, at 20 dB, as
-# the loss draws of tests/frequency_draws.py. A block is wrong with more
-# than 8 label errors in the quarter-turn frame of the last 36 blocks, and
-# blocks are counted from 48 blocks after the signal returns.
+# In the early and late profiles each draw has a constant residual of HZ,
+# positive for even seeds and negative for odd ones, and the carrier 2
+# degrees from INITIAL_PHASE at symbol 0, as the loss draws of
+# tests/frequency_draws.py. In the window profile each draw takes from its
+# seed a constant residual drawn evenly within HZ either way, INITIAL_PHASE
+# p from its 256 values, and the carrier at symbol 0 drawn evenly within 3
+# degrees of p x 360/256. Every draw has PHASE_GAIN 240, FREQ_GAIN 20 where
+# the revision has it, and 20 dB. A block is wrong with more than 8 label
+# errors in the quarter-turn frame of the last 36 blocks, and blocks are
+# counted from 48 blocks after the signal returns.
 
 import multiprocessing
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -26,39 +33,55 @@ from false_lock_draws import BAD_BLOCK, block_errors  # noqa: E402
 
 WORKERS = 4
 SPAN = 24
+WINDOW_DEG = 3.0
 PROFILES = {
     # name: (first block of noise alone, blocks of noise, blocks in all)
     "early": (30, 30, 200),
     "late": (130, 30, 300),
+    "window": (30, 30, 360),
 }
 
 
 def case_for(profile, seed, hz):
     start, count, blocks = PROFILES[profile]
-    return {
+    initial = None
+    residual_hz = hz if seed % 2 == 0 else -hz
+    carrier_deg, offset = 30.0, 2.0
+    if profile == "window":
+        rng = random.Random(seed)
+        residual_hz = rng.uniform(-hz, hz)
+        initial = rng.randrange(256)
+        offset = rng.uniform(-WINDOW_DEG, WINDOW_DEG)
+        carrier_deg = initial * 360.0 / 256 + offset
+    case = {
         "seed": seed, "blocks": blocks, "scale": 96, "ring_ratio": 95, "snr_db": 20.0,
-        "carrier_deg": 30.0, "frequency_hz": hz if seed % 2 == 0 else -hz, "start_offset_deg": 2.0,
+        "carrier_deg": carrier_deg, "frequency_hz": residual_hz, "start_offset_deg": offset,
         "channels": [{"channel": gen_cases.CHANNEL_FLAT, "start": 0, "block": 0, "phase_gain": 240, "freq_gain": 20}],
         "silence": (128 * start, 128 * count),
     }
+    return initial, case
 
 
 def run(draw):
     profile, seed, hz = draw
     start, count, blocks = PROFILES[profile]
-    built = gen_cases.build(case_for(profile, seed, hz))
+    initial, case = case_for(profile, seed, hz)
+    built = gen_cases.build(case)
+    if initial is not None and built["loads"][0][1][15] != initial:
+        raise RuntimeError("seed %d: INITIAL_PHASE %d loaded, not the drawn %d" % (
+            seed, built["loads"][0][1][15], initial))
     if len(built["outputs"]) != 128 * blocks:
         raise RuntimeError("seed %d: %d outputs, not %d" % (seed, len(built["outputs"]), 128 * blocks))
     tail = range(blocks - 36, blocks)
     frames = [block_errors(built["outputs"], built["truth"], blocks, t) for t in range(4)]
     errors = min(frames, key=lambda e: sum(e[n] for n in tail))
     first = start + count + 2 * SPAN
-    return seed, [n for n in range(first, blocks) if errors[n] > BAD_BLOCK]
+    return seed, case["frequency_hz"], [n for n in range(first, blocks) if errors[n] > BAD_BLOCK]
 
 
 def main(argv):
     if len(argv) < 3 or argv[1] not in PROFILES or len(argv) > 5:
-        print("usage: loss_draws.py early|late HZ [DRAWS [FIRST_SEED]]")
+        print("usage: loss_draws.py early|late|window HZ [DRAWS [FIRST_SEED]]")
         return 2
     profile = argv[1]
     hz = float(argv[2])
@@ -70,11 +93,11 @@ def main(argv):
                                              first + draws - 1, WORKERS), flush=True)
     with multiprocessing.Pool(WORKERS) as pool:
         results = pool.map(run, [(profile, seed, hz) for seed in range(first, first + draws)])
-    late = [r for r in results if r[1]]
+    late = [r for r in results if r[2]]
     print("loss_draws: %d of %d draws with a wrong block from block %d, %d wrong blocks in all" % (
-        len(late), draws, start + count + 2 * SPAN, sum(len(r[1]) for r in late)))
-    for seed, wrong in late:
-        print("  seed %d: blocks %s" % (seed, ", ".join(str(n) for n in wrong)))
+        len(late), draws, start + count + 2 * SPAN, sum(len(r[2]) for r in late)))
+    for seed, residual_hz, wrong in late:
+        print("  seed %d, residual %.0f Hz: blocks %s" % (seed, residual_hz, ", ".join(str(n) for n in wrong)))
     return 0
 
 
