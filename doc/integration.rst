@@ -214,10 +214,10 @@ sign-off).
   with both: with 0.1.4 its worst are func setup at the slow corner,
   +0.015 ns (run 27), and hold at the fast corner, +0.090 ns, so it has
   almost no setup margin left with the kit's current Liberty (Run records,
-  Phase step at a residual carrier beyond 2 kHz). Revision B's run B23 is
-  positive with 0.1.3 but misses func setup at the slow corner with 0.1.4 by
-  0.090 ns, with +0.027 ns of hold at the fast corner (Run records, Limits
-  on the routed wires). The sign-off command itself times with revision
+  Phase step at a residual carrier beyond 2 kHz). Revision B's run B24 is
+  positive with both: with 0.1.4, +0.064 ns of func setup at the slow
+  corner and +0.035 ns of hold at the fast one (Run records, Noise that
+  passes the false-lock test). The sign-off command itself times with revision
   0.1.3 only.
 - **Antenna diodes.** The netlist leaves out the physical-only cells, as
   sign-off's does, so a timing session warns that the parasitics name a few

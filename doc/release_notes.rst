@@ -4,15 +4,15 @@ Release notes
 Release 1.1 (in progress)
 -------------------------
 
-Release 1.1 gates the register clocks for power and mends six faults found
+Release 1.1 gates the register clocks for power and mends seven faults found
 on its layouts. It is not released yet: the extra DRC rules have not been
-run in full on revision B's GDS of run B23 or on revision A's of run 27. The
-current layouts are runs 27 (revision A) and B23 (revision B). ``make
+run on revision B's GDS of run B24, nor in full on revision A's of run 27. The
+current layouts are runs 27 (revision A) and B24 (revision B). ``make
 signoff`` from a fresh clone of commit ``cf457b6`` rebuilt run 27 byte for
 byte, and revision A's whole sign-off ended ``SIGNOFF PASS`` with the
-figures below. Revision B's whole sign-off on run B23 ended ``SIGNOFF
-PASS`` on 27 December 2026, in a build of commit ``8206810`` that started
-empty (*Run records*, Limits on the routed wires).
+figures below. Revision B's whole sign-off on run B24 ended ``SIGNOFF
+PASS`` on 28 December 2026, in revision B's copy of commit ``9181609``
+(*Run records*, Noise that passes the false-lock test).
 
 - **Register clock gates.** 65 new gates on the trellis stages and on the
   registers with a load enable in the traceback, the engine's control and
@@ -64,12 +64,12 @@ empty (*Run records*, Limits on the routed wires).
   block 24, against 94 before). Revision B's start-up under a drift
   improved as well; the 2 kHz limit holds for it until block 48
   (*Integration notes*, Requirement on the block upstream). A loss of
-  signal that begins in the second pass after a core reset now costs a
+  signal that begins in the second pass after a core reset then cost a
   block after the bound a little more often (30 instead of 18 of 1600
-  draws at 2 kHz), and revision B returns from a loss less often than
-  revision A, as before the mend (*Specification*, Revision B, Start of a
-  block). Revision B's ECO stage now hands the far loads of nets on failing
-  paths to a buffer beside the driver, which closed runs B22 and B23 at the
+  draws at 2 kHz), and revision B returned from a loss less often than
+  revision A, as before the mend, until the mend after noise below.
+  Revision B's ECO stage now hands the far loads of nets on failing paths
+  to a buffer beside the driver, which closed runs B22 and B23 at the
   platform's Liberty; at the kit folder's 0.1.4 they miss setup. Revision A
   is unchanged.
 - **Limits on the routed wires.** Revision B's whole sign-off on run B22
@@ -85,6 +85,19 @@ empty (*Run records*, Limits on the routed wires).
   headroom, sign-off's ``electrical`` check 19 of 19 (*Run records*, Limits
   on the routed wires). Revision A's ECO stage starts no upsizing round, and
   run 27 is unchanged.
+- **Revision B after a loss of signal.** A block of noise alone that the
+  false-lock test passed handed its wandered frequency to its chain's next
+  block, and now and then a chain lost one more block after the 48-block
+  bound: in the reference model 12 of 1200 returns with the residual
+  within 1.5 kHz, where revision A lost none. A block that counts as noise
+  now starts its chain again with no frequency, whatever the test found,
+  and its start is cold (*Specification*, Revision B, Start of a block),
+  and none of the same returns loses a block after the bound; nor do those
+  of the earlier draws at 1 and 2 kHz. New case ``noise_pass_b`` (no label
+  error from block 108, against 94 before). At 12 dB, where about one
+  block in six with a signal counts as noise, revision B now loses more
+  blocks beyond 2 kHz (*Run records*, Noise that passes the false-lock
+  test). Revision A is unchanged.
 - **Assertions out of reset.** The merge's assertions act only while its
   core reset is high, and ``make xcheck-reset`` holds both resets from time
   zero.
@@ -103,19 +116,21 @@ empty (*Run records*, Limits on the routed wires).
 - **Tree skew bound of 0.15 ns**, since each trellis stage now has its own
   gated subtree. Revision B's flow keeps 0.3 ns of setup in hand in the
   repair after the tree and at global routing.
-- Utilization by the floorplan check: 73.01% (A) and 86.96% (B, run B23),
+- Utilization by the floorplan check: 73.01% (A) and 86.44% (B, run B24),
   still listed as open.
 - Revision A's whole sign-off on run 27 ended ``SIGNOFF PASS`` (29 checks),
   with +0.0621 ns of setup, +0.1071 ns of hold and 236.14 mW. Its ``rtl``
   check passed (7 of 7). The cause of its failure on run 26 was not found.
-  Revision B's on run B23 ended ``SIGNOFF PASS`` (29 checks), with
-  +0.1745 ns of setup, +0.0620 ns of hold and 252.20 mW (run B20, before
-  the start-up mend: +0.3742 ns, +0.1075 ns and 245.46 mW; run B15, before
-  the restart changed: +0.1800 ns, +0.1042 ns and 241.53 mW). ``make
-  handoff-sta`` on runs 27 and B20 was positive at both cell Liberty
-  revisions. On run B23's hand-off folder, timed alone, revision B misses
-  func setup at 0.1.4 by 0.0897 ns, with +0.0267 ns of hold, and agrees with
-  sign-off within 0.003 ns at 0.1.3. CI from a fresh clone of commit
+  Revision B's on run B24 ended ``SIGNOFF PASS`` (29 checks), with
+  +0.2854 ns of setup, +0.0623 ns of hold and 246.29 mW (run B23, before
+  the mend after noise: +0.1745 ns, +0.0620 ns and 252.20 mW; run B20,
+  before the start-up mend: +0.3742 ns, +0.1075 ns and 245.46 mW; run B15,
+  before the restart changed: +0.1800 ns, +0.1042 ns and 241.53 mW).
+  ``make handoff-sta`` on runs 27 and B20 was positive at both cell Liberty
+  revisions. On run B24's hand-off folder, timed alone, revision B is
+  positive at 0.1.4 too, with +0.0638 ns of func setup and +0.0346 ns of
+  hold, and agrees with sign-off within 0.003 ns at 0.1.3 (run B23 missed
+  func setup at 0.1.4 by 0.0897 ns). CI from a fresh clone of commit
   ``e5777b9`` passed in 1122 s.
 - ``make signoff`` runs the own checks before the whole sign-offs, not
   beside them, since a whole run takes up to 44.5 GB. It took 3 h 36 min at

@@ -182,9 +182,130 @@ blocks at 4 kHz, 2145 against 1649 at 8 kHz), because a block with a signal
 that counts as noise now starts its chain again with no frequency at once,
 where before it did so at the chain's next slip. This is listed below.
 
+Layout run B24
+--------------
+
+Run B24 is revision B's synthesis of the mended RTL through the flow of run
+B23, in the frozen outline and pins, from floorplan to GDS and views. The
+flow is run B23's. Its ECO stage began at +0.024 ns of setup and
++0.016 ns of hold at the kit folder's cell Liberty 0.1.4, split no net,
+ended its repair rounds at 0.608 of limit headroom and started no upsizing
+round:
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max 0.024
+   worst slack min 0.016
+   eco: 0 nets of failing paths split
+   eco: least limit headroom 0.032 after routing, repair round 2
+   eco: after repair
+   worst slack max 0.064
+   worst slack min 0.035
+   eco: limits after repair, least headroom 0.608
+
+=========================== ================ ================
+Figure                      Run B23          Run B24
+=========================== ================ ================
+ECO stage setup, 0.1.4      -0.090 ns        +0.064 ns
+ECO stage hold, 0.1.4       +0.027 ns        +0.035 ns
+Final func setup slow       +0.1745 ns       +0.2855 ns
+Final func hold fast        +0.0622 ns       +0.0622 ns
+Global routing overflow     1124             527
+Router's DRC count          0                0
+Utilization, placed         86.96%           86.44%
+Placed cells                300,809          299,639
+=========================== ================ ================
+
+The final report reads the platform's cell Liberty (0.1.3), as sign-off
+does. Synthesis and layout took 35 minutes at eight threads, beside the
+model draws above, in the build that run B23 had left: every stage ran
+again, since the synthesized netlist had changed. Run B24's synthesized
+netlist has MD5 ``651d797fb254ce99d33b1368af0b7ecb``, its final DEF
+``a43748f346c1cc1b5a48ea7ee78f73ec`` and its GDS
+``7a4a47d43c67c6306c84c83ca96c93ca``.
+
+Own checks on run B24, in revision B's copy, one after the other:
+
+======================================= ====== ===================================================
+Check                                   Time   Result
+======================================= ====== ===================================================
+``make xcheck``                         1 s    ``XCHECK PASS``
+``make xcheck-reset``                   1 s    5 assertion failures reported, 5 expected
+``make equiv-synth``                    188 s  equivalent (exit 0)
+``make check-floorplan REVISION=B``     50 s   every item but utilization (86.44%), as listed
+``make check-pins``                     0 s    pin order matches ``flow/pin_order.txt``
+``make scan-shift``                     7 s    8 chains of 2974 flops shifted
+``make equiv-layout``                   8 s    equivalent (exit 0)
+``make compare-revisions``              96 s   19,456 output pairs (38,912 symbols) bit-identical
+``make compare-revisions-netlist``      24 s   the same, on the routed netlists of runs 27 and B24
+``make final-checks``                   2 s    passed, 0 of 320,598 nets unrouted
+======================================= ====== ===================================================
+
+The final checks ran after the whole sign-off, and the rest before it.
+
+Sign-off
+--------
+
+Revision B's whole sign-off on run B24, ``signoff run signoff/rsse.toml
+-j 4 --record`` in revision B's copy, ran for 2 h 14 min and ended
+``SIGNOFF PASS`` with 29 checks (``lock`` is not applicable in the copy);
+the excerpt is in *Sign-off excerpts*, Whole sign-off of layout run B24.
+The copy was made from the working tree while these documents were being
+written, and it differs from commit ``9181609``, with its patch applied,
+only in ``doc/specification.rst``, ``doc/integration.rst`` and
+``doc/design_review.rst``. The reference model's draws ran beside the
+first 20 minutes of the run. It wrote revision B's rows of
+``runs/signoff.csv``:
+
+============================ ================ ================
+Figure                       Run B23          Run B24
+============================ ================ ================
+Setup, func slow             +0.1745 ns       +0.2854 ns
+Hold                         +0.0620 ns       +0.0623 ns
+Sustained power              252.20 mW        246.29 mW
+Synthesized cells            284,789          283,956
+Static IR drop, VDD / VSS    0.12% / 0.50%    0.19% / 0.93%
+Label errors, noise_pass_b   (no such case)   0
+Label errors, signal_loss_b  1                1
+============================ ================ ================
+
+Its ``bench`` check passed 16 of 16 items, with ``noise_pass_b`` in
+revision B's ``+test=false_lock``, and its ``electrical`` check 19 of 19.
+Its ``mutants`` check passed (2 of 2 items) and left three survivors,
+``turn_pointer``, ``read_next`` and ``record_block`` in engine 1's
+traceback, as on run B23. All three are listed in the testbench notes
+(Mutants that survive), and no better test was added here.
+
+``make handoff-b`` passed, and revision B's ``MANIFEST.csv`` has the
+SHA-256 ``6219ef210a62...``. ``make handoff-sta`` takes both revisions'
+sign-off reports, and revision A's whole sign-off did not run here, so
+``scripts/handoff_sta.py`` ran on revision B's hand-off folder alone, with
+the report of the whole sign-off above. Every hand-off figure lies within
+0.03 ns of sign-off's, and with the kit folder's cell Liberty 0.1.4 run
+B24 is positive: +0.0638 ns of func setup at the slow corner (run B23
+missed by 0.0897 ns) and +0.0346 ns of hold at the fast one. The warnings
+name six antenna diodes, ``ANTENNA_1`` to ``ANTENNA_6``, which the logic
+netlist leaves out, as run B23's named one:
+
+.. include:: 30_handoff_sta.inc
+
 Listed weaknesses and what was not run
 --------------------------------------
 
 - At 12 dB and a residual beyond 2 kHz, revision B loses more blocks with
   the mend than before it (above). It loses about a quarter of its blocks
-  there either way, and no target names a ratio below 20 dB.
+  there either way, and no target of the requirements names a
+  signal-to-noise ratio.
+- The kit's extra DRC rules were not run on run B24's GDS, nor in full on
+  runs B22, B23 and 27.
+- ``make signoff`` from a fresh clone was not run. Revision B's layout ran
+  again from synthesis in the working copy's build, and its own checks and
+  whole sign-off ran on it there. Revision A's layout, own checks and whole
+  sign-off were not run again, since its RTL and flow are unchanged and
+  run 27's DEF and GDS are in the build as before
+  (``c5a48271...`` and ``f79a8ee5...``).
+- ``make handoff-sta`` itself, which needs revision A's sign-off report; its
+  script ran on revision B alone (above).
+- CI (``.ci/run``) on these commits. It runs revision A's checks and the
+  revision comparison, which passed here.

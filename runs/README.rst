@@ -71,6 +71,7 @@ B20   3258.72 x 2411.64          GDS, views   +0.373   0.000    +0.108 1291     
 B21   3258.72 x 2411.64          GDS, views   -0.077            +0.089 1124      0               `28_startup_b.rst`_
 B22   3258.72 x 2411.64          GDS, views   +0.174   0.000    +0.062 1124      0     87.0%     `28_startup_b.rst`_
 B23   3258.72 x 2411.64          GDS, views   +0.174   0.000    +0.062 1124      0     87.0%     `29_routed_limits.rst`_
+B24   3258.72 x 2411.64          GDS, views   +0.285   0.000    +0.062 527       0     86.4%     `30_noise_pass_b.rst`_
 ===== ========================== ============ ======== ======== ====== ========= ===== ========= ==================================
 
 In runs 4 to 6 and T1 the WNS is the placement's, in runs 7 to 18 and B1 to
@@ -119,8 +120,9 @@ report's WNS and hold, and B22 is B21's routed database through the ECO
 stage that hands far loads of failing nets to a buffer; it failed sign-off's
 electrical check on one net. B23 is B22's routed database through the ECO
 stage that upsizes the drivers of nets still near a limit and fails while a
-limit is broken (`29_routed_limits.rst`_), and is revision B's current
-layout.
+limit is broken (`29_routed_limits.rst`_). B24 carries revision B's start
+frequency after a block of noise, laid out again from synthesis with B23's
+flow (`30_noise_pass_b.rst`_), and is revision B's current layout.
 
 RTL freeze
 ----------
@@ -181,4 +183,5 @@ RTL changes after freeze, each in revision A and in the patch:
 .. _27_phase_step_frequency.rst: 27_phase_step_frequency.rst
 .. _28_startup_b.rst: 28_startup_b.rst
 .. _29_routed_limits.rst: 29_routed_limits.rst
+.. _30_noise_pass_b.rst: 30_noise_pass_b.rst
 .. _14_phase_bound.rst: 14_phase_bound.rst

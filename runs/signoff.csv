@@ -21,6 +21,7 @@ rsse-a,timed_endpoints,81186
 rsse-a,wire_length_um,1.12158e+07
 rsse-b,bench_frequency_label_errors,3
 rsse-b,bench_limit_2khz_label_errors,96
+rsse-b,bench_noise_pass_b_label_errors,0
 rsse-b,bench_phase_step_b_label_errors,90
 rsse-b,bench_phase_step_label_errors,2
 rsse-b,bench_signal_loss_b_label_errors,1
@@ -29,16 +30,16 @@ rsse-b,bench_startup_label_errors,4
 rsse-b,bench_symbols_per_kcycle,2000
 rsse-b,bench_symbols_per_kcycle_after_stall,2000
 rsse-b,bench_zero_gain_differing_symbols,0
-rsse-b,cell_area_um2,4.28346e+06
+rsse-b,cell_area_um2,4.28281e+06
 rsse-b,core_area_um2,7.76127e+06
 rsse-b,die_area_um2,7.85886e+06
-rsse-b,excepted_endpoints,3705
+rsse-b,excepted_endpoints,3709
 rsse-b,exceptions,21
-rsse-b,hold_slack_ns,0.06202
+rsse-b,hold_slack_ns,0.062251
 rsse-b,max_delays_ns,98
 rsse-b,period_ns,8
-rsse-b,power_mw,252.196
-rsse-b,setup_slack_ns,0.174491
-rsse-b,synth_cells,284789
-rsse-b,timed_endpoints,100708
-rsse-b,wire_length_um,1.26316e+07
+rsse-b,power_mw,246.289
+rsse-b,setup_slack_ns,0.285365
+rsse-b,synth_cells,283956
+rsse-b,timed_endpoints,100566
+rsse-b,wire_length_um,1.1822e+07
