@@ -667,23 +667,23 @@ carrier is within 2 kHz, so revision B recovers from a loss of signal within
 2 x 6E blocks after the signal returns, as revision A does. The first block
 of each chain after the return starts cold from the phase of its block of
 noise, the second starts with no frequency from the first block's phase as
-the false-lock test corrects it, and the frequency passes on from the
-third. In the reference model at 20 dB with noise alone in blocks 30 to 59,
-no chain lost a block after that bound in 1200 draws with the residual
-drawn within 1.5 kHz and the carrier within 3 degrees of ``INITIAL_PHASE``,
-nor in 800 draws at 1 kHz or 1600 at 2 kHz, and none did with noise alone
-in blocks 130 to 159 in 400 draws at 2 kHz. Revision A lost a block after
-the bound in 16 of the 1600 draws at 2 kHz and in none of the others (Run
-records, Noise that passes the false-lock test). After a
-phase step or a slip by noise it recovers in the same way also while the
-loop follows a residual carrier beyond 2 kHz, with the occasional extra
-block after a step that `False lock`_ states. This holds where a block with
-a signal does not count as noise, as at 14 dB and above in the reference
-model. At 12 dB such blocks start their chains again with no frequency, and
-beyond 2 kHz revision B then loses more blocks than with the frequency kept
-(Run records, Noise that passes the false-lock test). A loss of signal beyond 2 kHz
-is not recovered, because revision B has no frequency acquisition (Run
-records, Phase step at a residual carrier beyond 2 kHz).
+the false-lock test corrects it, and the frequency passes on from the third.
+In the reference model at 20 dB with noise alone in blocks 30 to 59, no chain
+lost a block after that bound in 1200 draws with the residual drawn within
+1.5 kHz and the carrier within 3 degrees of ``INITIAL_PHASE``, nor in 800
+draws at 1 kHz or 1600 at 2 kHz, and none did with noise alone in blocks 130
+to 159 in 400 draws at 2 kHz. Revision A lost a block after the bound in 16
+of the 1600 draws at 2 kHz and in none of the others (Run records, Noise that
+passes the false-lock test). After a phase step or a slip by noise it
+recovers in the same way also while the loop follows a residual carrier
+beyond 2 kHz, with the occasional extra block after a step that `False lock`_
+states. This holds where a block with a signal does not count as noise, as at
+14 dB and above in the reference model. At 12 dB such blocks start their
+chains again with no frequency, and beyond 2 kHz revision B then loses more
+blocks than with the frequency kept (Run records, Noise that passes the
+false-lock test). A loss of signal beyond 2 kHz is not recovered, because
+revision B has no frequency acquisition (Run records, Phase step at a
+residual carrier beyond 2 kHz).
 
 Re-tracking
 ~~~~~~~~~~~

@@ -223,7 +223,10 @@ model draws above, in the build that run B23 had left: every stage ran
 again, since the synthesized netlist had changed. Run B24's synthesized
 netlist has MD5 ``651d797fb254ce99d33b1368af0b7ecb``, its final DEF
 ``a43748f346c1cc1b5a48ea7ee78f73ec`` and its GDS
-``7a4a47d43c67c6306c84c83ca96c93ca``.
+``7a4a47d43c67c6306c84c83ca96c93ca``. A fresh clone of commit ``023c1d7``
+with an empty build, in which ``make revb-source`` and revision B's ``make
+synth`` and ``make gds`` ran in 25 minutes with nothing beside them, gave
+the same three files byte for byte.
 
 Own checks on run B24, in revision B's copy, one after the other:
 
@@ -301,7 +304,8 @@ Listed weaknesses and what was not run
   runs B22, B23 and 27.
 - ``make signoff`` from a fresh clone was not run. Revision B's layout ran
   again from synthesis in the working copy's build, and its own checks and
-  whole sign-off ran on it there. Revision A's layout, own checks and whole
+  whole sign-off ran on it there; a fresh clone rebuilt its netlist, DEF and
+  GDS byte for byte (above) but ran no check on them. Revision A's layout, own checks and whole
   sign-off were not run again, since its RTL and flow are unchanged and
   run 27's DEF and GDS are in the build as before
   (``c5a48271...`` and ``f79a8ee5...``).
