@@ -131,7 +131,7 @@ PASS`` on 28 December 2026, in revision B's copy of commit ``9181609``
   positive at 0.1.4 too, with +0.0638 ns of func setup and +0.0346 ns of
   hold, and agrees with sign-off within 0.003 ns at 0.1.3 (run B23 missed
   func setup at 0.1.4 by 0.0897 ns). CI from a fresh clone of commit
-  ``e5777b9`` passed in 1122 s.
+  ``414cc58`` passed in 1625 s.
 - ``make signoff`` runs the own checks before the whole sign-offs, not
   beside them, since a whole run takes up to 44.5 GB. It took 3 h 36 min at
   commit ``9962ed4``.

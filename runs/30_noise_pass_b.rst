@@ -293,6 +293,14 @@ netlist leaves out, as run B23's named one:
 
 .. include:: 30_handoff_sta.inc
 
+CI
+--
+
+CI (``.ci/run``) ran on a fresh clone of commit ``414cc58`` with an empty
+build and home and passed in 1625 s: 16 passed, 0 failed, with the
+acquisition and utilization steps failing as listed. Its layout of revision
+A gave run 27's final DEF (``c5a48271...``) and 73.01% utilization.
+
 Listed weaknesses and what was not run
 --------------------------------------
 
@@ -305,11 +313,9 @@ Listed weaknesses and what was not run
 - ``make signoff`` from a fresh clone was not run. Revision B's layout ran
   again from synthesis in the working copy's build, and its own checks and
   whole sign-off ran on it there; a fresh clone rebuilt its netlist, DEF and
-  GDS byte for byte (above) but ran no check on them. Revision A's layout, own checks and whole
-  sign-off were not run again, since its RTL and flow are unchanged and
-  run 27's DEF and GDS are in the build as before
-  (``c5a48271...`` and ``f79a8ee5...``).
+  GDS byte for byte (above) but ran no check on them. Revision A's whole
+  sign-off was not run again, since its RTL and flow are unchanged and run
+  27's DEF and GDS are in the build as before (``c5a48271...`` and
+  ``f79a8ee5...``); CI laid it out again and ran its own checks (above).
 - ``make handoff-sta`` itself, which needs revision A's sign-off report; its
   script ran on revision B alone (above).
-- CI (``.ci/run``) on these commits. It runs revision A's checks and the
-  revision comparison, which passed here.
